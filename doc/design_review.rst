@@ -1,0 +1,125 @@
+=======================
+Daet-XBAR design review
+=======================
+
+The design was reviewed on the requirements and the plan alone, before any design work, by working concrete
+cases through the plan and recomputing its budgets. Only faults shown by a failing case were kept, and the plan
+was changed as listed. Every later change to the architecture gets the same review. A covering test or run
+marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 34 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The exchange is halted and ``rst_step_n`` pulses, as at every power-on. The gate enables are reset to 0,
+       so ``IN``, ``OUT``, the selects and ``RETIME`` get no clock edge, keep old or unknown bits, and
+       ``cluster_dst`` never drives 0.
+     - serious
+     - Every step-domain clock gate also opens while the local synchronized step reset is asserted. The shortest
+       step reset is specified (8 ``clk_step`` cycles).
+     - ``+test=reset_step``, step reset while halted and in mid-traffic, every destination port
+       checked for 0 and the first steps after
+   * - R2
+     - In load mode the exchange is halted, so a macro gate shared with the run enable stays closed and a write
+       responds OKAY with nothing stored. Opening that shared gate instead clocks the shadow with the old word
+       read during the write.
+     - serious
+     - Each macro has its own gate, enabled by e0, a load write to it or reset, and ``ce_in`` equals that
+       enable. The shadow keeps its own gate.
+     - ``+test=load_reload``, load, leave load mode, restart, check every step of every macro
+   * - R3
+     - After a reset, load mode or a restart the selects hold 8'h00 (source 0, a legal index) and ``rd_out`` a
+       stale word, so the first steps switch every destination by a wrong select.
+     - serious
+     - Staged enables (e0 macro, e1 shadow, e2 active and datapath), selects reset to 8'hFF, ``step_restart``
+       accepted only while halted, clearing the selects, and required after load mode.
+     - ``+test=restart`` (restart after load mode), ``+test=halts``, and ``+test=reset_step`` (first
+       steps after each reset)
+   * - R4
+     - With the address and enable retiming behind the same gates, a halt leaves two stages holding the same
+       step, so resuming applies it twice and skips the next. A gated enable register can also close its own
+       gate for good.
+     - serious
+     - The address and enable stages run on the free clock. Only the counter follows ``step_run``.
+     - ``+test=halts``, halts and resumes at random steps, step sequence checked at every cluster and tile port
+   * - R5
+     - ``STEP_LAST`` = 199 is rewritten to 99 at step 150. An equality compare runs on through 255 into
+       unloaded words, and a greater-or-equal compare wraps at once, giving a period that neither schedule has.
+     - serious
+     - The new value is taken at a wrap or while halted, and a read returns the value in use.
+     - ``+test=step_last``, write while running, wrap point and read-back checked
+   * - R6
+     - With K = 2, clusters stopping with ``step_run`` are still sampled for two steps, and on resume
+       their first two steps arrive while the gates are closed.
+     - serious
+     - ``step_run`` is specified to run K = 6 cycles ahead of the data ports, the same at every port register, and
+       the testbench and model drive by that rule.
+     - ``+test=halts``, halts at random cycles with the model applying K
+   * - R7
+     - The kit's model ORs a write into the old word and starts unknown. 8'h05 written into an unknown word
+       reads back XXXXX1X1, and 8'h0A over 8'h05 reads 8'h0F.
+     - serious
+     - The project's own model of ``fakeram_256x128`` (plain overwrite, unknown output after a clocked cycle
+       with ``ce_in`` low), named as the macro's model for sign-off.
+     - ``+test=load_reload``, reload of words with other bits, checked at the outputs
+   * - R8
+     - AXI4-Lite (106 pins), step control (11), ``clk_ctrl`` and resets (3) and about 79 scan pins make about
+       199 pins for a 12 um east mouth, which has about 125 M4 slots and 207 on M4 and M6.
+     - serious
+     - The scan pins move to the north edge of the middle column. The east mouth keeps about 120 pins on M4
+       and M6.
+     - the floorplan check and the pin placement report (planned)
+   * - R9
+     - With only 7 bits kept in the quadrant's active register, a select byte of 8'hFF picks source 127
+       instead of driving 0.
+     - minor
+     - All 8 bits are kept (672 index nets and 96 zero enables).
+     - ``+test=select_range``, random select bytes of 128 and above
+   * - R10
+     - In ``u_quadrant1`` (MY) local cluster 0 lands at the east end of the north edge. Serving clusters 8 to
+       15 west to east would cross 128 wires in about 1 um of top.
+     - minor
+     - The mirrored quadrants serve their clusters in reverse local order, as the cluster map gives.
+     - the cluster map of every bench run, such as ``+test=workload``, and the pin placement report (planned)
+   * - R11
+     - The macro's Liberty already gives about 2.7 mW at the step rate. Adding the requirement's 2.0 mW on top
+       would count 4.7 mW per macro.
+     - minor
+     - No macro power is added. The per-instance macro figure is checked against 2.0 mW and topped up only if
+       it falls short.
+     - the IR run (planned), its note and per-instance macro power
+   * - R12
+     - A step reset arrives just after the last ``LOAD_DATA3`` write has responded OKAY, while the four beats
+       are still on the load bus, so the word is lost after a good response.
+     - minor
+     - The response follows the macro write, with SLVERR if a step reset came in between.
+     - ``+test=reset_step``, step reset right after a completed schedule write and while one is pending
+   * - R13
+     - At real ASAP7 areas the first outlines came to 48% utilization, and 128 trace pins at two-track spacing
+       overfill a 12 um mouth once the straps are in.
+     - minor
+     - Outlines recomputed (quadrant about 150 x 160 um, die about 406 x 338 um). Trace pins spread along the
+       edge strip or alternate on M5 and M3.
+     - the floorplan check and the pin placement report (planned)
+   * - R14
+     - Every switching top port needs a buffer, but a quadrant on the die corner leaves no top-level row between
+       its cluster pins and the edge.
+     - minor
+     - A top-level strip of a few um runs along every die edge.
+     - sign-off electrical check at the top (planned)
+   * - R15
+     - Change after first synthesis: the shadow bytes drop their 8'hFF clear. Case worked: a restart in cycle x
+       clears both registers; the first e1 edge (x+2 at the earliest) reloads the shadow before the first e2 edge
+       (x+3) copies it, and after a reset e1 likewise always precedes e2, so the cleared shadow value never
+       reaches the active bytes or a port.
+     - minor
+     - Shadow clear and its reset gate term removed (about 730 cells a partition). The active clear stays and
+       still gives the null step.
+     - ``+test=restart`` and ``+test=reset_step`` (null step and first words after each), and the equivalence
+       check of the layout netlist against the RTL
