@@ -1,0 +1,107 @@
+include = "signoff/xbar_top.limits.toml"
+design = "design.json"
+
+# clk_ctrl is divided from clk_step outside the exchange with rising edges aligned, and the SDC times them together
+related_clocks = [["clk_step", "clk_ctrl"]]
+
+[files]
+synth = "build/xbar_top/synth/xbar_top.v"
+def = "build/xbar_top/final/xbar_top.def"
+gds = "build/xbar_top/final/xbar_top.gds"
+
+# Port budgets beyond the specification's: step control, scan, and every interface in shift mode
+[[timing.port]]
+name = "step_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "load_mode"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cluster_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "tile_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "trace_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Modes
+[[mode]]
+name = "run"
+sdc = ["constraints/xbar_top/run.sdc"]
+
+[[mode]]
+name = "load"
+sdc = ["constraints/xbar_top/load.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_top/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "xbar_quadrant"
+lef = "build/xbar_quadrant/views/xbar_quadrant.lef"
+gds = "build/xbar_quadrant/views/xbar_quadrant.gds"
+lib = { slow = "build/xbar_quadrant/views/xbar_quadrant_slow.lib", typical = "build/xbar_quadrant/views/xbar_quadrant_typical.lib", fast = "build/xbar_quadrant/views/xbar_quadrant_fast.lib" }
+model = ["rtl/xbar_quadrant.sv"]
+
+[[macro]]
+name = "xbar_global"
+lef = "build/xbar_global/views/xbar_global.lef"
+gds = "build/xbar_global/views/xbar_global.gds"
+lib = { slow = "build/xbar_global/views/xbar_global_slow.lib", typical = "build/xbar_global/views/xbar_global_typical.lib", fast = "build/xbar_global/views/xbar_global_fast.lib" }
+model = ["rtl/xbar_global.sv"]
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_step_n"]
+reason = "asynchronous step reset pin, whose assertion and release sync_cell passes through two clk_step flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctrl_n"]
+reason = "asynchronous control reset pin, whose assertion and release sync_cell passes through two clk_ctrl flops"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during layout, and the RTL ties the top's own scan_out bits low and leaves its scan_in bits unread"
+
+[power]
+workload = "test=workload"
