@@ -1,0 +1,82 @@
+# Recipes that run the team's tools: gatesyn (synthesis), laypnr (layout), eqcheck (equivalence)
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# Synthesis, one level at a time
+define synth_rule
+$(call netlist,$(1)): tools/synth.tcl $(RTL_$(1)) $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $(BUILD)/$(1)/synth
+	rm -rf $(BUILD)/$(1)/synth/stages
+	$(GATESYN) tools/synth.tcl $(1) $(SDC_$(1)) $(BUILD)/$(1)/synth "$(BLACKBOXES_$(1))" $(RTL_$(1)) \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth/synth.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# Layout stages of the partitions
+# Each stage reads the database of the one before and writes its own .odb, .def and netlist.
+define layout_rule
+$(call database,$(1),floorplan): $(call netlist,$(1)) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+    flow/$(1)/pdn.tcl $(FLOW_LIB) $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $(BUILD)/$(1)/floorplan
+	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/floorplan.tcl \
+	  > $(BUILD)/$(1)/floorplan/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/floorplan/run.log; exit 1)
+
+$(call database,$(1),scan): $(call database,$(1),floorplan) flow/$(1)/scan.tcl
+	@mkdir -p $(BUILD)/$(1)/scan
+	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/scan.tcl \
+	  > $(BUILD)/$(1)/scan/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/scan/run.log; exit 1)
+
+$(call database,$(1),place): $(call database,$(1),scan) flow/$(1)/place.tcl
+	@mkdir -p $(BUILD)/$(1)/place
+	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/place.tcl \
+	  > $(BUILD)/$(1)/place/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/place/run.log; exit 1)
+	cat $(BUILD)/$(1)/place/timing.rpt
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call layout_rule,$(level))))
+
+# Equivalence of the stitched quadrant with its RTL
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder
+# with the inputs one below. Shift mode is held off, and the scan outputs, which the RTL ties low,
+# are taken off both sides.
+EQ_DIR = $(BUILD)/xbar_quadrant/equivalence
+
+.PHONY: equivalence
+equivalence: $(call database,xbar_quadrant,scan)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top xbar_quadrant --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	  --remove-port scan_out -o $(EQ_DIR)/in/reference.v \
+	  --findings $(EQ_DIR)/in/findings.txt $(RTL_xbar_quadrant) > $(EQ_DIR)/reference.log 2>&1
+	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \[9:0\] scan_out;/\1wire [9:0] scan_out;/' \
+	  $(BUILD)/xbar_quadrant/scan/xbar_quadrant.v > $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/xbar_quadrant/synth/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'xbar_quadrant'" \
+	  "verilog_design2_top: 'xbar_quadrant'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBERTY)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_step']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: 4" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; exit $$status
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
+  '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)')) \
+  '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib'
