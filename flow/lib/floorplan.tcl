@@ -1,0 +1,78 @@
+# Floorplan procedures of both partitions
+
+# Port names of bus bits, first to last in the order given
+proc bus_bits {name first last} {
+  set step [expr {$last >= $first ? 1 : -1}]
+  set bits {}
+  for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Bits of two buses taken in turn, as a0 b0 a1 b1 ...
+proc interleave {first second} {
+  set bits {}
+  foreach a $first b $second {
+    if {$a ne ""} { lappend bits $a }
+    if {$b ne ""} { lappend bits $b }
+  }
+  return $bits
+}
+
+# Macros of one master, in the order of their names (index 0 first)
+proc macros_of_master {master} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set ordered {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend ordered [dict get $found $name]
+  }
+  return $ordered
+}
+
+# Macro row
+# Each entry is {index orientation gap}: the macro's index in name order, its orientation, and the
+# space left before it, from the core edge or from the macro before. Positions are rounded up to the
+# site grid, so a channel can come out a fraction of a site wider than asked. The row's lower edge
+# sits at y (um from the core's lower edge), rounded down to a row.
+proc place_macro_row {master row y} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set macros [macros_of_master $master]
+
+  set cursor [$core xMin]
+  set bottom [expr {[$core yMin] + int(floor(round($y * $dbu) / double($row_height))) * $row_height}]
+  foreach entry $row {
+    lassign $entry index orientation gap
+    set inst [lindex $macros $index]
+    set x [expr {$cursor + round($gap * $dbu)}]
+    set x [expr {[$core xMin] + int(ceil(($x - [$core xMin]) / double($site_width))) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($bottom) / $dbu}]] \
+      -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set cursor [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
+# Pins spread along a stretch of one edge
+# The ports are cut into runs of a few pins, each kept together and in order in its own equal
+# share of the stretch, so that the pins spread over the whole stretch in the order given.
+proc spread_pins {edge from to ports run} {
+  set runs [expr {int(ceil(double([llength $ports]) / $run))}]
+  set share [expr {double($to - $from) / $runs}]
+  for {set index 0} {$index < $runs} {incr index} {
+    set start [expr {$from + $index * $share}]
+    set names [lrange $ports [expr {$index * $run}] [expr {($index + 1) * $run - 1}]]
+    set_io_pin_constraint -region $edge:[format %.3f $start]-[format %.3f [expr {$start + $share}]] \
+      -pin_names $names -group -order
+  }
+}

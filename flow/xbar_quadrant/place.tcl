@@ -1,0 +1,33 @@
+# Quadrant placement: timing-driven global placement, repairs and legal placement
+set block_dir [file dirname [info script]]
+source $block_dir/../lib/stage.tcl
+source $block_dir/../lib/checks.tcl
+source $block_dir/setup.tcl
+
+open_stage scan
+
+# Global placement
+# It goes on from the first placement, so that the stitched chains keep their order.
+global_placement -timing_driven -incremental -density $place_density
+
+# Electrical repair
+# This also builds the scan enable's buffer tree, since scan_en is free in these constraints.
+estimate_parasitics -placement
+repair_design
+
+# Setup repair
+# scan_en reaches over 2,000 scan flops, six macro write gates and the clock gates' test enables,
+# all timed at the run clock in these constraints. The tree that placement builds for it can run
+# past the macros' write enables, and this step mends such ends.
+repair_timing -setup
+
+# Legal placement
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+check_endpoints $build_dir/place/endpoints.rpt
+check_macros {R0 MY}
+check_supplies VDD VSS
+report_stage_timing place
+save_stage place
