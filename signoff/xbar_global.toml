@@ -77,3 +77,5 @@ reason = "scan flops are swapped in and stitched during layout, and the RTL ties
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -105,3 +105,11 @@ reason = "scan flops are swapped in and stitched during layout, and the RTL ties
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned and byte lanes come from s_axi_wstrb, so the two low address bits select nothing"
