@@ -15,27 +15,43 @@ $(call netlist,$(1)): tools/synth.tcl $(RTL_$(1)) $(wildcard constraints/$(1)/*.
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
-# Layout stages of the partitions
-# Each stage reads the database of the one before and writes its own .odb, .def and netlist.
+# Layout stages of every level
+# Each stage reads the database of the one before and writes its own .odb, .def and netlist. The
+# top's stages also read the partitions' views and its own procedures (LAYOUT_INPUTS_xbar_top).
 define layout_rule
 $(call database,$(1),floorplan): $(call netlist,$(1)) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-    flow/$(1)/pdn.tcl $(FLOW_LIB) $(wildcard constraints/$(1)/*.sdc)
+    flow/$(1)/pdn.tcl $(FLOW_LIB) $(wildcard constraints/$(1)/*.sdc) $(LAYOUT_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/floorplan
 	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/floorplan.tcl \
 	  > $(BUILD)/$(1)/floorplan/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/floorplan/run.log; exit 1)
 
-$(call database,$(1),scan): $(call database,$(1),floorplan) flow/$(1)/scan.tcl
+$(call database,$(1),scan): $(call database,$(1),floorplan) flow/$(1)/scan.tcl $(LAYOUT_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/scan
 	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/scan.tcl \
 	  > $(BUILD)/$(1)/scan/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/scan/run.log; exit 1)
 
-$(call database,$(1),place): $(call database,$(1),scan) flow/$(1)/place.tcl
+$(call database,$(1),place): $(call database,$(1),scan) flow/$(1)/place.tcl $(LAYOUT_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/place
 	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/place.tcl \
 	  > $(BUILD)/$(1)/place/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/place/run.log; exit 1)
 	cat $(BUILD)/$(1)/place/timing.rpt
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call layout_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
+
+# Partition views for the top, each corner in a session of its own
+# With several corners loaded, the fast model would take the slow clock-to-output. The slow session also
+# writes the abstract and the database that the views were made from.
+define views_rule
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call database,$(1),place) flow/lib/views.tcl $(FLOW_LIB) \
+    $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $(BUILD)/$(1)/views
+	$(call view_environment,$(1),$(2)) $(LAYPNR) -exit flow/lib/views.tcl \
+	  > $(BUILD)/$(1)/views/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/views/$(2).log; exit 1)
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_rule,$(level),$(corner)))))
+
+$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef): %.lef: %_slow.lib
+	test -f $@ && touch $@
 
 # Equivalence of the stitched quadrant with its RTL
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder
