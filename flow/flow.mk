@@ -27,24 +27,34 @@ SDC_xbar_quadrant ?= constraints/xbar_quadrant/flow.sdc
 SDC_xbar_global ?= constraints/xbar_global/flow.sdc
 SDC_xbar_top ?= constraints/xbar_top/flow.sdc
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
 layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1))
 
-.PHONY: synth floorplan scan place pictures check-floorplan check-floorplan-cases count-vt ci-flow
+# Partition views for the top: an abstract and a timing model for each corner, from placement
+VIEW_CORNERS := slow typical fast
+views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+view_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) SDC_FILE=constraints/$(1)/views.sdc
+
+# The top's stages also read the partitions' views and the top's own procedures.
+TOP_PROCEDURES := flow/xbar_top/partitions.tcl flow/xbar_top/chains.tcl flow/xbar_top/checks.tcl
+LAYOUT_INPUTS_xbar_top = $(foreach level,$(PARTITIONS),$(call views,$(level))) $(TOP_PROCEDURES)
+
+.PHONY: synth views floorplan scan place pictures early check-floorplan check-floorplan-cases count-vt ci-flow
 
 synth: $(foreach level,$(LEVELS),$(call netlist,$(level)))
-floorplan: $(foreach level,$(PARTITIONS),$(call database,$(level),floorplan))
-scan: $(foreach level,$(PARTITIONS),$(call database,$(level),scan))
-place: $(foreach level,$(PARTITIONS),$(call database,$(level),place))
-pictures: $(foreach level,$(PARTITIONS),runs/$(level)_place.png)
+views: $(foreach level,$(PARTITIONS),$(call views,$(level)))
+floorplan: $(foreach level,$(LEVELS),$(call database,$(level),floorplan))
+scan: $(foreach level,$(LEVELS),$(call database,$(level),scan))
+place: $(foreach level,$(LEVELS),$(call database,$(level),place))
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
 
 # Threshold flavours
 # SLVT may take at most 32% of the standard cells of a level, in the netlist and after placement.
 count-vt: synth
 	$(PYTHON) scripts/count_vt.py --kinds $(foreach level,$(LEVELS),$(call netlist,$(level))) \
-	  $(wildcard $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place/$(level).def))
+	  $(wildcard $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).def))
 
 # Pictures and the floorplan and scan check of each placed partition
 # Both start from the DEF in the open flow's OpenROAD, which cannot read the router's databases.
@@ -60,7 +70,53 @@ check-floorplan-$(1): $(call database,$(1),place)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 
-check-floorplan: $(foreach level,$(PARTITIONS),check-floorplan-$(level))
+# The top: its picture shows the partitions from their abstracts, and its own check holds the
+# outline, the partitions, the pins, the port buffers and the chains to the plan.
+runs/xbar_top_place.png: $(BUILD)/xbar_top/place/xbar_top.def flow/xbar_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xbar_top DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_init flow/xbar_top/picture.tcl > $(BUILD)/xbar_top/place/picture.log 2>&1
+
+.PHONY: check-floorplan-xbar_top
+check-floorplan-xbar_top: $(call database,xbar_top,place)
+	BUILD_DIR=$(BUILD)/xbar_top PLACED_DEF=$(BUILD)/xbar_top/place/xbar_top.def \
+	  $(OPENROAD) -exit -no_init scripts/check_top_floorplan.tcl
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# The top's check must fail on each broken copy of the placed top in tests/cases
+TOP_CASES := $(wildcard tests/cases/top_case_*.tcl)
+
+.PHONY: check-top-floorplan-cases
+check-top-floorplan-cases: $(call database,xbar_top,place)
+	@mkdir -p $(BUILD)/xbar_top/cases
+	@for case in $(TOP_CASES); do \
+	  name=$$(basename $$case .tcl | sed 's/^top_case_//'); \
+	  broken=$(BUILD)/xbar_top/cases/$$name.def; \
+	  BUILD_DIR=$(BUILD)/xbar_top CASE_FILE=$$case SOURCE_DEF=$(BUILD)/xbar_top/place/xbar_top.def BROKEN_DEF=$$broken \
+	    $(OPENROAD) -exit -no_init tests/cases/apply_top_case.tcl > $(BUILD)/xbar_top/cases/$$name.log 2>&1 || exit 1; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if BUILD_DIR=$(BUILD)/xbar_top PLACED_DEF=$$broken \
+	      $(OPENROAD) -exit -no_init scripts/check_top_floorplan.tcl > $(BUILD)/xbar_top/cases/$$name.check 2>&1; then \
+	    echo "$$name: the check passed a broken design"; exit 1; \
+	  elif ! grep -q "FAIL $$expected" $(BUILD)/xbar_top/cases/$$name.check; then \
+	    echo "$$name: the check failed, but not on $$expected"; exit 1; \
+	  else \
+	    echo "$$name: failed on $$expected, as it should"; \
+	  fi; \
+	done
+
+# Constraints and taps of each placed level, before routing
+# The DEF is judged, since the sign-off command reads no database of the router.
+SIGNOFF ?= signoff
+early: $(foreach level,$(LEVELS),early-$(level))
+
+define early_rule
+.PHONY: early-$(1)
+early-$(1): $(call database,$(1),place) $(if $(filter xbar_top,$(1)),$(foreach level,$(PARTITIONS),$(call views,$(level))))
+	$(SIGNOFF) run signoff/$(1).toml -j 4 --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/signoff/$(1).early \
+	  > $(BUILD)/$(1)/place/early.log 2>&1; status=$$$$?; tail -3 $(BUILD)/$(1)/place/early.log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 # CI
 # The quadrant through global placement and stitching (each stage stops on an unconstrained

@@ -106,3 +106,155 @@ No clock tree, hold timing, fast corner, detailed routing or extraction: these f
 ideal clocks and estimated wires, and the macro's timing view is typical only, so every figure
 that involves the macro is an estimate. ``scan_out`` and ``scan_en`` are timed at the run clock,
 as the flow constraints ask; in sign-off's modes they are held or shifted at 100 MHz.
+
+Top placement
+=============
+
+The top is laid out around the two partitions as placed above (``make place``, which also writes
+their views). Each partition first gets an abstract LEF (outline, pins, M1-M6 closed over the whole
+outline, M6 supply straps as pins) and a timing model for each corner, slow, typical and fast, each
+written in a session of its own from its view constraints (``make views``). The models come from
+placed partitions with ideal clocks and estimated wires, so every top figure below that involves a
+partition is an estimate. The top then runs through floorplan, first placement with scan stitching,
+and placement with electrical and setup repair, timed at SS against the partitions' slow models with
+the same derates, uncertainty and ideal clocks as the partitions.
+
+.. image:: xbar_top_place.png
+   :width: 60%
+
+Floorplan
+---------
+
+The die is closed around the partitions' LEF sizes in ``flow/xbar_top/floorplan.tcl``:
+``u_quadrant2`` goes into the south-west corner inside a strip of about 2.7 um, ``u_quadrant0``
+above it with a channel of at most 10.8 um, the die height is then the top of ``u_quadrant0`` plus
+an equal north strip, and the width is 1.2 times the height. Every partition is then moved to the
+nearest spot on the site grid at which all of its pins sit on the top's tracks. For the mirrored
+copies that spot recurs every 0.432 um across and every 2.16 um up and down, which is what takes the
+channel between stacked quadrants from 10.8 to 9.72 um. The global is 2.97 um shorter than two
+stacked quadrants, so it stands on a south strip of its own, 6.48 um, to keep the strip above it
+within 12 um.
+
+==========================  ========================================
+Outline                     xbar_top
+==========================  ========================================
+die                         397.872 x 331.560 um (1.2000:1)
+core                        396.792 x 330.480 um
+vertical channels           5.400 um west, 5.130 um east
+channels between quadrants  9.720 um west and east
+strip above the global      11.070 um
+edge strips                 2.592 west, 2.376 east, 2.430 north and south, 6.480 under the global
+top rows                    7,508 um2, 21% filled by cells and taps
+==========================  ========================================
+
+The clusters' ports stand straight out from the quadrant pins that they are wired to, so the mirrored
+copies' reversed cluster order comes out of the placement. The tile network is in the west mouth in
+the order of the global's tile pins, and the 120 register-interface, step-control, ``clk_ctrl`` and
+reset pins are in the east mouth, alternating on M4 and M6. Each trace group has 128 pins over
+12.5 um beside its channel mouth, alternating on M5 and M3, with every ``trace_out`` bit straight
+below its ``trace_in`` bit. The clock and scan ports are on the north edge of the middle column, the
+global's straight above its own pins. The grid has M1 and M2 rails in the top's rows, M5 straps
+every 5.46 um, M6 every 10.95 um and M7 every 10.92 um, pitched so that a pair runs down the middle
+of each vertical channel and along the middle of each strip and horizontal channel. The M7 straps
+cross the partitions' M6 supply pins, which get M6-M7 vias at an 80 nm cut pitch.
+
+Results
+-------
+
+=================================  ============
+Placed design                      xbar_top
+=================================  ============
+setup WNS, all paths               +22.1 ps
+setup TNS                          0
+WNS without scan_en                +113.7 ps
+standard cells (no taps)           10,459
+taps and endcaps                   5,165
+flops (SDFH, plain synchronizers)  1,508 + 4
+port buffers                       1,320
+SLVT share                         3.6%
+scan chains                        7 x 185-188 (clk_step), 195 (clk_ctrl)
+wall time, three stages            19 s
+=================================  ============
+
+The worst functional paths are the tile network's, which cross the west channel between the
+quadrants to the global's west edge (about 150 um, five repeaters)::
+
+    Startpoint: tile_src[8] (input port clocked by clk_step)
+    Endpoint: u_global (rising edge-triggered flip-flop clocked by clk_step)
+                          500.0  500.0 ^ input external delay
+         1    3.4   25.3   27.0  529.1 ^ input404/Y (BUFx2_ASAP7_75t_L)
+       ... five repeaters
+                   21.4    0.2  732.0 ^ u_global/tile_src[8] (xbar_global)
+                        -124.3  845.7   library setup time
+                                113.7   slack (MET)
+
+The other interfaces have more room: clusters 336 ps, trace ports 267 ps, the trace run between
+its stages 410 ps, ``RETIME`` 224 ps, stage B to the partitions 569 ps, the step reset's fan-out to
+the stage B copies 149 ps, AXI4-Lite 619 ps. The closest paths are from ``scan_en``, which is free in
+the flow constraints and timed at the run clock although it is static in every mode. Its tree
+reaches the whole die from the north edge (16 buffers to ``u_quadrant3``'s pin).
+
+Port buffers and trace stages
+-----------------------------
+
+Five placements decided the flow. The first let repair treat the port buffers like any other
+cell: it removed 1,918 buffers, port buffers among them (``scan_en`` went straight into a chain of
+repair buffers), and left ``scan_out[54]`` on a net with an inverter inside. The buffers and port nets were then kept as they are, but the
+placer put the ``scan_en`` buffer in the middle of its loads, 17.9 fF of wire from the pin::
+
+         1   17.9   85.8   30.4  330.4 v scan_en (in)
+         2   12.1   62.9   94.1  424.6 v input321/Y (BUFx2_ASAP7_75t_L)
+                                  -75.3   slack (VIOLATED)
+
+That run also kept the trace stages at the two ends of the channels with placement regions. Once
+each port buffer was moved onto its pin after the first placement, legalized and fixed, the regions
+showed that they act as fences: the legalizer moved repair buffers out of the strip under the global
+by up to 199.5 um, and the step reset's fan-out grew a 70 fF wire (590.8 ps in one buffer,
+-388.7 ps). The regions are gone, and the trace stages are now fixed beside their pins like the port
+buffers, the first at the north end of the die and the second at the south end, which leaves the
+channels' middles to ``RETIME`` and stage B.
+
+========================================  ==========  ==============  =============
+Run                                       WNS         WNS without     largest move
+                                                      scan_en         in legalizing
+========================================  ==========  ==============  =============
+port buffers left to repair               +99.1 ps    +99.1 ps        41.3 um
+buffers kept, trace in regions            -75.3 ps    +37.0 ps        not recorded
+and port buffers fixed at their pins      -489.9 ps   -388.7 ps       199.5 um
+regions removed                           +123.8 ps   +125.4 ps       14.4 um
+trace stages fixed at their pins          +22.1 ps    +113.7 ps       13.9 um
+========================================  ==========  ==============  =============
+
+The last step costs ``scan_en`` 100 ps, because the second stage's SE pins are now at the south edge,
+the farthest from the scan port, and it keeps the trace ports' paths at a few um of wire.
+
+Checks
+------
+
+The top's stages stop on an unconstrained endpoint (the two reset synchronizers' first stages pass
+as held by their ``set_max_delay``), a constraint query that matches nothing, an illegal partition,
+an open supply pin or a port without a buffer of its own. ``make check-floorplan-xbar_top`` holds the
+placed top to the outline ratio, the partitions' places, orientations and pins on tracks, the channel
+and strip widths, the pin sides and the cluster pins facing their quadrant pins, the port buffers, the
+layers and the eight chains, and ``make check-top-floorplan-cases`` shows that it fails on each of
+seven broken copies. ``make early-xbar_top`` gives::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 4 s
+    PASS  exceptions   3 of 3 items passed, 87 s
+    PASS  constrained  26 of 26 items passed, 87 s
+            note: timed by set_max_delay alone, with no port budget: rst_ctrl_n, rst_step_n
+    PASS  sdc          33 of 33 items passed, 90 s
+    SIGNOFF PARTIAL xbar_top (not signed off): 5 passed
+
+Not run or not checked at the top
+---------------------------------
+
+No clock tree, hold timing, fast corner, global or detailed routing, extraction, power grid
+analysis or flat timing. The partitions' models rest on ideal clocks and estimated wires, and their
+figures that involve a macro also on its typical-only view. The models' minimum pulse width on
+``clk_step`` (1,286 ps) comes from the gated clock nets of a placed partition with no tree and is not
+a real limit; it would fail a pulse-width check at the top until the views are written from routed
+partitions. The placement estimate routes straight over the partitions, where the top has only M7,
+so the nets that cross between east and west (the step reset, the stage A to stage B copies for the
+western partitions and the load bus) will be longer once routed around the global.
