@@ -4,3 +4,8 @@
 
 include flow/flow.mk
 include tools/tools.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh
