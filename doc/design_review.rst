@@ -74,7 +74,7 @@ marked planned does not exist yet.
      - serious
      - The scan pins move to the north edge of the middle column. The east mouth keeps about 120 pins on M4
        and M6.
-     - the floorplan check and the pin placement report (planned)
+     - the top floorplan check (pin sides, mouths and order; fails on its broken cases)
    * - R9
      - With only 7 bits kept in the quadrant's active register, a select byte of 8'hFF picks source 127
        instead of driving 0.
@@ -86,7 +86,8 @@ marked planned does not exist yet.
        15 west to east would cross 128 wires in about 1 um of top.
      - minor
      - The mirrored quadrants serve their clusters in reverse local order, as the cluster map gives.
-     - the cluster map of every bench run, such as ``+test=workload``, and the pin placement report (planned)
+     - the cluster map of every bench run, such as ``+test=workload``, and the top floorplan check (cluster
+       pin order, which fails on a crossed copy)
    * - R11
      - The macro's Liberty already gives about 2.7 mW at the step rate. Adding the requirement's 2.0 mW on top
        would count 4.7 mW per macro.
@@ -104,9 +105,10 @@ marked planned does not exist yet.
      - At real ASAP7 areas the first outlines came to 48% utilization, and 128 trace pins at two-track spacing
        overfill a 12 um mouth once the straps are in.
      - minor
-     - Outlines recomputed (quadrant about 150 x 160 um, die about 406 x 338 um). Trace pins spread along the
+     - Outlines recomputed, then again from the first synthesis (quadrant 150.1 x 158.5 um, die 397.9 x
+       331.6 um). Trace pins spread along the
        edge strip or alternate on M5 and M3.
-     - the floorplan check and the pin placement report (planned)
+     - the partition and top floorplan checks (utilization, channel widths, pin layers)
    * - R14
      - Every switching top port needs a buffer, but a quadrant on the die corner leaves no top-level row between
        its cluster pins and the edge.

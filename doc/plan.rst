@@ -464,7 +464,7 @@ Floorplan
 The die is a 1.2:1 rectangle, wider east-west, in three columns. The quadrants sit at the corners and the global
 fills the middle column. Every orientation is R0, MY, MX or R180 and never R90, because ASAP7 gates run one way.
 
-.. list-table:: Placement (estimates, origin at the south-west die corner, um)
+.. list-table:: Placement (origin at the south-west die corner, um)
    :header-rows: 1
    :widths: 18 12 12 28 30
 
@@ -476,35 +476,39 @@ fills the middle column. Every orientation is R0, MY, MX or R180 and never R90, 
    * - ``u_quadrant0``
      - NW
      - R0
-     - (3, 175)
-     - 150 x 160
+     - (2.592, 170.640)
+     - 150.12 x 158.49
    * - ``u_quadrant1``
      - NE
      - MY
-     - (253, 175)
-     - 150 x 160
+     - (245.376, 170.640)
+     - 150.12 x 158.49
    * - ``u_quadrant2``
      - SW
      - MX
-     - (3, 3)
-     - 150 x 160
+     - (2.592, 2.430)
+     - 150.12 x 158.49
    * - ``u_quadrant3``
      - SE
      - R180
-     - (253, 3)
-     - 150 x 160
+     - (245.376, 2.430)
+     - 150.12 x 158.49
    * - ``u_global``
      - middle
      - R0
-     - (162, 6)
-     - 82 x 320
+     - (158.112, 6.480)
+     - 82.134 x 314.010
 
-A top-level strip of 3 um runs along every die edge, because each switching top port needs its own buffer and a
-quadrant at the very corner would leave no row for it. The north strip over the middle column is 12 um, and
-carries the control signals that cross between east and west and the ``clk_step`` and scan pins. The vertical
-channels between the quadrants and the global are 9 um and the horizontal channels between the north and south
-quadrants are 12 um, within the 12 um limit. The channels hold the ``RETIME`` registers, the stage B copies,
-the trace stages and their repeaters.
+The die is 397.872 x 331.560 um (1.200:1). A top-level strip of 2.4 to 2.6 um runs along every die edge,
+because each switching top port needs its own buffer and a quadrant at the very corner would leave no row for
+it. The north strip over the middle column is 11.07 um and carries the control signals that cross between east
+and west and the ``clk_step`` and scan pins. The global is 2.97 um shorter than two stacked quadrants, so it
+stands on a 6.48 um strip at the south edge. The vertical channels between the quadrants and the global are
+5.40 um (west) and 5.13 um (east), and the horizontal channels between the north and south quadrants are 9.72
+um, all within the 12 um limit. Each partition is moved to the nearest place on the site grid where all its
+pins land on the top's tracks, which for the mirrored quadrants recurs every 2.16 um vertically. The channels
+hold the ``RETIME`` registers, the stage B copies, the trace stages and their repeaters. These figures come from
+the floorplan scripts, which derive them from the partitions' abstracts.
 
 Sizes
 -----
@@ -512,14 +516,14 @@ Sizes
 The outlines come from the planned cell area and the macro area at the starting utilization (cells and macros
 over the core area).
 
-.. list-table:: Outline derivation (estimates)
+.. list-table:: Outline derivation
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Quadrant
      - Global
-   * - cell area, from the planned cell counts
+   * - plan's estimate of cell area
      - 2,550 um\ :sup:`2`
      - 2,900 um\ :sup:`2`
    * - macros, 6 x 16.72 x 84.0 um
@@ -528,20 +532,23 @@ over the core area).
    * - starting utilization
      - 46%
      - 44%
-   * - core area needed
-     - 23,860 um\ :sup:`2`
-     - 25,740 um\ :sup:`2`
-   * - outline chosen
-     - 150 x 160 um (24,000 um\ :sup:`2`, 45.7%)
-     - 82 x 320 um (26,240 um\ :sup:`2`, 43.2%)
+   * - plan's outline
+     - 150 x 160 um
+     - 82 x 320 um
+   * - core after first synthesis (cells by LEF size, as SDFH, with taps)
+     - 147.96 x 156.33 um
+     - 79.974 x 311.85 um
+   * - die after first synthesis
+     - 150.12 x 158.49 um
+     - 82.134 x 314.01 um
 
-The quadrant's 2,550 um\ :sup:`2` is about 12,200 AO22 cells, 1,900 scan flops and 3,000 buffers at ASAP7's
-areas, out of the 19,000 cells planned per quadrant. The RTL already has about 2,550 flops per quadrant (see
-Scan), which adds some 240 um\ :sup:`2` of SDFH cells, or one point of utilization, so the first synthesis will
-likely move the outline. The die is then 3 + 150 + 9 + 82 + 9 + 150 + 3 = 406 um wide and 3 + 160 + 12 + 160 +
-3 = 338 um high (0.137 mm\ :sup:`2`, 1.20:1). The partitions cover 122,240 um\ :sup:`2`, and the channels and
-strips the remaining 11%. These figures rest on the planned cell estimate and are recomputed from the first
-synthesis.
+The plan's 2,550 um\ :sup:`2` per quadrant is about 12,200 AO22 cells, 1,900 scan flops and 3,000 buffers at
+ASAP7's areas, out of the 19,000 cells planned per quadrant. The first synthesis (see the synthesis record in
+runs/) gave 14,052 cells in the quadrant and 15,958 in the global, with 2,174 and 2,334 flops, and the outlines
+were recomputed from those cells' LEF sizes at the same starting utilizations. Placement then came to 18,607
+and 21,684 cells (48.5% and 46.8%), because it adds buffers on the select and source nets. The die follows
+from the partitions: 2.592 + 150.12 + 5.40 + 82.134 + 5.13 + 150.12 + 2.376 = 397.872 um wide, and 2.43 +
+158.49 + 9.72 + 158.49 + 2.43 = 331.56 um high (0.132 mm\ :sup:`2`).
 
 Partitions
 ----------
@@ -584,8 +591,8 @@ Top pins
      - AXI4-Lite (106), step control (11), ``clk_ctrl`` and the resets, at the mouth of the channel between
        ``u_quadrant1`` and ``u_quadrant3``, on M4 and M6
 
-The east mouth is 12 um high and offers about 125 M4 slots and about 200 on M4 and M6 together at two-track
-spacing, so the scan pins go to the north edge of the middle column instead. The 128 trace pins at each north and south
+The east mouth is 9.72 um high and its pins alternate between M4 and M6 at two to three tracks a pin, so the
+scan pins go to the north edge of the middle column instead. The 128 trace pins at each north and south
 mouth are spread along the edge strip or alternated on M5 and M3. The trace bus runs south in the vertical
 channels with its two stages and repeaters, and the global buses and their ``RETIME`` registers cross the same
 channels east to west.
