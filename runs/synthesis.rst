@@ -48,7 +48,7 @@ Broadcast width
 The broadcast width moves the size most, and the plan allows 48 to 96 bits in steps of 8. It stays
 at 64. After placement (see the placement record) the levels hold 18,607 (quadrant), 21,684 (global)
 and 10,459 (top) standard cells, taps and endcaps aside, so the exchange places 4 x 18,607 + 21,684
-+ 10,459 = 106,571 cells against the 108,000 planned, 1.3% short. A width of 56 would take about
-1,500 cells from each quadrant (its 120:1 trees and 8 fewer broadcast registers) and move the total
-further from the plan, and 72 or more needs a seventh macro in every quadrant, a new floorplan and a
-new plan. No other width comes nearer, so 64 is kept.
++ 10,459 = 106,571 cells against the 108,000 planned, 1.3% short. A width of 56 would shrink every
+partition (fewer sources in each quadrant tree, fewer broadcast and up destinations) and move the
+total further from the plan, while 72 or more needs a seventh macro in every quadrant, a new
+floorplan and a new plan. Neither was synthesized. No other width comes nearer, so 64 is kept.
