@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-4}
+early_jobs=${CI_EARLY_JOBS:-3}
 passed=0
 failed=0
 failures=()
@@ -35,17 +36,40 @@ signoff_only() {
 
 signoff_early() {
   local level=$1 database=$2
-  signoff run -j "$jobs" "signoff/$level.toml" --early "$database" --out "build/signoff/ci-$level-early" \
+  signoff run -j "$early_jobs" "signoff/$level.toml" --early "$database" --out "build/signoff/ci-$level-early" \
     > "build/ci/$level-early.log" 2>&1
   local status=$?
   tail -15 "build/ci/$level-early.log"
   return $status
 }
 
-mkdir -p build/ci
+# A step that runs beside the others; finish_step collects its verdict.
+start_step() {
+  local name=$1
+  shift
+  ( "$@" > "build/ci/$name.out" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
 
-# Function
-step "sign-off lock, design, bench and mutants (xbar_top)" signoff_only xbar_top lock,design,bench,mutants
+finish_step() {
+  local name=$1 title=$2
+  wait
+  echo "=== $title"
+  cat "build/ci/$name.out"
+  if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $title: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$title")
+    echo "--- $title: FAILED"
+  fi
+}
+
+mkdir -p build/ci
+rm -f build/ci/*.status
+
+# Function checks run beside the flow, which uses other cores.
+start_step function signoff_only xbar_top lock,design,bench,mutants
 
 # Flow of the quadrant through placement, equivalence and floorplan checks
 step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
@@ -53,11 +77,15 @@ step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
 # Every level placed, the top on the partitions' views, and the top's own floorplan check
 step "placement of every level and the partition views" make place views
 step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
+finish_step function "sign-off lock, design, bench and mutants (xbar_top)"
 
-# Constraints and taps of every level on its placed DEF
-step "early sign-off (xbar_quadrant)" signoff_early xbar_quadrant build/xbar_quadrant/place/xbar_quadrant.def
-step "early sign-off (xbar_global)" signoff_early xbar_global build/xbar_global/place/xbar_global.def
-step "early sign-off (xbar_top)" signoff_early xbar_top build/xbar_top/place/xbar_top.def
+# Constraints and taps of every level on its placed DEF, the three side by side
+for level in xbar_quadrant xbar_global xbar_top; do
+  start_step "early-$level" signoff_early "$level" "build/$level/place/$level.def"
+done
+for level in xbar_quadrant xbar_global xbar_top; do
+  finish_step "early-$level" "early sign-off ($level)"
+done
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
