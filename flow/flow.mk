@@ -56,6 +56,15 @@ count-vt: synth
 	$(PYTHON) scripts/count_vt.py --kinds $(foreach level,$(LEVELS),$(call netlist,$(level))) \
 	  $(wildcard $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/$(level).def))
 
+# The count must refuse a netlist over the SLVT limit
+.PHONY: count-vt-case
+count-vt-case:
+	@if $(PYTHON) scripts/count_vt.py tests/cases/slvt_heavy.v; then \
+	  echo "slvt_heavy: the count passed a netlist over the limit"; exit 1; \
+	else \
+	  echo "slvt_heavy: refused, as it should"; \
+	fi
+
 # Pictures and the floorplan and scan check of each placed partition
 # Both start from the DEF in the open flow's OpenROAD, which cannot read the router's databases.
 define partition_rules
@@ -122,7 +131,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 # The quadrant through global placement and stitching (each stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open supply), equivalence of
 # its stitched netlist, then legal placement with the floorplan and scan check and its failing cases.
-ci-flow: $(call database,xbar_quadrant,scan) equivalence check-floorplan-xbar_quadrant check-floorplan-cases count-vt
+ci-flow: $(call database,xbar_quadrant,scan) equivalence check-floorplan-xbar_quadrant check-floorplan-cases count-vt count-vt-case
 
 # The check must fail on each broken copy of the placed quadrant in tests/cases
 CASES := $(wildcard tests/cases/case_*.tcl)

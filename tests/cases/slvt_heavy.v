@@ -1,0 +1,9 @@
+// A netlist with 2 of 5 cells in SLVT (40%), which the SLVT count must refuse
+module slvt_heavy (input a, input b, output y);
+  wire n1, n2, n3, n4;
+  INVx1_ASAP7_75t_L u1 (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_SL u2 (.A(b), .Y(n2));
+  NAND2xp5_ASAP7_75t_L u3 (.A(n1), .B(n2), .Y(n3));
+  INVx1_ASAP7_75t_SL u4 (.A(n3), .Y(n4));
+  BUFx2_ASAP7_75t_L u5 (.A(n4), .Y(y));
+endmodule
