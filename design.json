@@ -54,7 +54,8 @@
       "+test=reset_step +seed=13",
       "+test=reset_ctrl +seed=17",
       "+test=axi_errors +seed=19",
-      "+test=select_range +seed=23"
+      "+test=select_range +seed=23",
+      "+test=sweep +seed=29"
     ],
     "timescale": "1ns/1ps"
   },
