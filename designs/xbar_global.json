@@ -41,7 +41,16 @@
     "inc": [],
     "instance": "dut.u_global",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=halts +seed=3",
+      "+test=restart +seed=5",
+      "+test=step_last +seed=7",
+      "+test=load_reload +seed=11",
+      "+test=reset_step +seed=13",
+      "+test=reset_ctrl +seed=17",
+      "+test=axi_errors +seed=19",
+      "+test=select_range +seed=23",
+      "+test=sweep +seed=29"
     ],
     "timescale": "1ns/1ps"
   },
