@@ -4,6 +4,8 @@
 
 include flow/flow.mk
 include tools/tools.mk
+include flow/verify.mk
+include tools/verify.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci
