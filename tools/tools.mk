@@ -38,11 +38,34 @@ $(call database,$(1),place): $(call database,$(1),scan) flow/$(1)/place.tcl $(LA
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 
+# Back-end stages of the partitions
+# Each reads the database of the one before, with both corners. The final stage fills the rows and
+# writes the layout, its GDS and SPEF; the GDS's pin shapes are then drawn as metal.
+define backend_rule
+$(call database,$(1),$(2)): $(call database,$(1),$(3)) flow/$(1)/$(4).tcl flow/$(1)/setup.tcl $(BACKEND_LIB) \
+    $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/$(4).tcl \
+	  > $(BUILD)/$(1)/$(2)/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2)/run.log; exit 1)
+	$(if $(filter final,$(2)),$(PYTHON_EXE) flow/lib/pin_metal.py $(BUILD)/$(1)/final/$(1).gds $(KLAYOUT_TECH))
+	cat $(BUILD)/$(1)/$(2)/timing.rpt
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rule,$(level),cts,place,cts)))
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rule,$(level),groute,cts,groute)))
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rule,$(level),route,groute,route)))
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rule,$(level),final,route,finish)))
+
+define final_files_rule
+$(foreach kind,def gds spef,$(BUILD)/$(1)/final/$(1).$(kind)): $(call database,$(1),final)
+	test -f $$@ && touch $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call final_files_rule,$(level))))
+
 # Partition views for the top, each corner in a session of its own
 # With several corners loaded, the fast model would take the slow clock-to-output. The slow session also
-# writes the abstract and the database that the views were made from.
+# writes the abstract, copies the GDS and keeps the database that the views were made from.
 define views_rule
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call database,$(1),place) flow/lib/views.tcl $(FLOW_LIB) \
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call database,$(1),final) flow/lib/views.tcl $(FLOW_LIB) \
     $(wildcard constraints/$(1)/*.sdc)
 	@mkdir -p $(BUILD)/$(1)/views
 	$(call view_environment,$(1),$(2)) $(LAYPNR) -exit flow/lib/views.tcl \
@@ -50,8 +73,11 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(call database,$(1),place) flow/lib/views.tc
 endef
 $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_rule,$(level),$(corner)))))
 
-$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef): %.lef: %_slow.lib
-	test -f $@ && touch $@
+define view_files_rule
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1)_slow.lib
+	test -f $$@ && touch $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_files_rule,$(level))))
 
 # Equivalence of the stitched quadrant with its RTL
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder
