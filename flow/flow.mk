@@ -27,21 +27,30 @@ SDC_xbar_quadrant ?= constraints/xbar_quadrant/flow.sdc
 SDC_xbar_global ?= constraints/xbar_global/flow.sdc
 SDC_xbar_top ?= constraints/xbar_top/flow.sdc
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
+# Back end of the partitions: clock tree, global route, detailed route, fill and GDS
+BACKEND_LIB := flow/lib/backend.tcl flow/lib/pin_metal.py
+BACKEND_STAGES := cts groute route final
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl $(BACKEND_LIB),$(wildcard flow/lib/*.tcl))
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
 layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1))
 
-# Partition views for the top: an abstract and a timing model for each corner, from placement
+# Partition views for the top: an abstract, the GDS and a timing model for each corner, from the
+# final layout
 VIEW_CORNERS := slow typical fast
-views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+views = $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 view_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) SDC_FILE=constraints/$(1)/views.sdc
 
 # The top's stages also read the partitions' views and the top's own procedures.
 TOP_PROCEDURES := flow/xbar_top/partitions.tcl flow/xbar_top/chains.tcl flow/xbar_top/checks.tcl
 LAYOUT_INPUTS_xbar_top = $(foreach level,$(PARTITIONS),$(call views,$(level))) $(TOP_PROCEDURES)
 
-.PHONY: synth views floorplan scan place pictures early check-floorplan check-floorplan-cases count-vt ci-flow
+.PHONY: synth views floorplan scan place pictures early check-floorplan check-floorplan-cases count-vt ci-flow \
+  $(BACKEND_STAGES) route-pictures
 
 synth: $(foreach level,$(LEVELS),$(call netlist,$(level)))
 views: $(foreach level,$(PARTITIONS),$(call views,$(level)))
@@ -49,6 +58,8 @@ floorplan: $(foreach level,$(LEVELS),$(call database,$(level),floorplan))
 scan: $(foreach level,$(LEVELS),$(call database,$(level),scan))
 place: $(foreach level,$(LEVELS),$(call database,$(level),place))
 pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+$(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(foreach level,$(PARTITIONS),$(call database,$(level),$(stage)))))
+route-pictures: $(foreach level,$(PARTITIONS),runs/$(level)_route.png)
 
 # Threshold flavours
 # SLVT may take at most 32% of the standard cells of a level, in the netlist and after placement.
@@ -71,6 +82,10 @@ define partition_rules
 runs/$(1)_place.png: $(BUILD)/$(1)/place/$(1).def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
 	  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1
+
+runs/$(1)_route.png: $(BUILD)/$(1)/final/$(1).def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ RESOLUTION=0.36 \
+	  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call database,$(1),place)

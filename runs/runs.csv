@@ -6,3 +6,18 @@ xbar_top,"port buffers kept, trace stages in regions",placement,-75.3,-5903.7,no
 xbar_top,port buffers fixed at their pins,placement,-489.9,-42815.9,not run,not run,not run,not recorded,placement.rst
 xbar_top,regions removed,placement,+123.8,0,not run,not run,not run,not recorded,placement.rst
 xbar_top,trace stages fixed at their pins,placement,+22.1,0,not run,not run,not run,1572,placement.rst
+xbar_quadrant,macro clock pins back on their gates,clock tree,+2.1,0,+5.1,not run,not run,11535,backend.rst
+xbar_quadrant,macro clock gates hung one by one on a tree net,clock tree,+16.2,0,+5.8,not run,not run,not recorded,backend.rst
+xbar_quadrant,macro clock gates on a branch of their own,clock tree,+32.5,0,+6.1,not run,not run,not recorded,backend.rst
+xbar_quadrant,macro pins off the M4 tracks,detailed route (failed: DRT-0073 on 1602 macro pins),+57.4,0,+7.0,0,not run,11302,backend.rst
+xbar_quadrant,"pins on tracks, scan_en setup dropped after the tree",final,+182.3,0,+7.6,0,0,11310,backend.rst
+xbar_quadrant,port buffers and the macro branch amid its gates,final,+195.7,0,+7.0,0,0,11298,backend.rst
+xbar_global,macro clock branches within 80 um,clock tree,-23.0,-161.7,+6.5,not run,not run,11751,backend.rst
+xbar_global,"macro clock branches within 160 um, buffer amid the gates",clock tree,+93.1,0,+5.2,not run,not run,11711,backend.rst
+xbar_global,"macro clock branches within 160 um, buffer near the tree",clock tree,+108.9,0,+5.7,not run,not run,not recorded,backend.rst
+xbar_global,"pins on tracks, scan_en setup dropped after the tree",final,+135.7,0,+7.5,0,0,11767,backend.rst
+xbar_global,port buffers and the macro branch amid its gates,final,+155.2,0,+5.8,0,0,11786,backend.rst
+xbar_top,"clock trees, clk_ctrl not aligned",clock tree,-128.3,-771.5,-66.2,not run,not run,not recorded,xbar_top_cts.rst
+xbar_top,"clk_ctrl aligned at its root, 5.1 and 5.4 um channels",global route (failed: 12016 edges over),+61.8,0,+6.7,12636,not run,not recorded,xbar_top_channels.rst
+xbar_top,"north and south strips of 5.0 um, 7.7 and 8.0 um channels",final,+77.4,0,+8.6,0,0,1827,xbar_top_channels.rst
+xbar_top,same flow on the partitions' later views,final,+68.7,0,+8.9,0,0,1805,xbar_top_route.rst

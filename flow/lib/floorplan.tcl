@@ -39,7 +39,8 @@ proc macros_of_master {master} {
 # Each entry is {index orientation gap}: the macro's index in name order, its orientation, and the
 # space left before it, from the core edge or from the macro before. Positions are rounded up to the
 # site grid, so a channel can come out a fraction of a site wider than asked. The row's lower edge
-# sits at y (um from the core's lower edge), rounded down to a row.
+# sits at y (um from the core's lower edge), rounded down to a row and then moved to the nearest row
+# at which the macro's pins lie on their layer's tracks.
 proc place_macro_row {master row y} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -51,6 +52,7 @@ proc place_macro_row {master row y} {
 
   set cursor [$core xMin]
   set bottom [expr {[$core yMin] + int(floor(round($y * $dbu) / double($row_height))) * $row_height}]
+  set bottom [on_track_bottom [[lindex $macros 0] getMaster] $bottom]
   foreach entry $row {
     lassign $entry index orientation gap
     set inst [lindex $macros $index]
@@ -75,4 +77,46 @@ proc spread_pins {edge from to ports run} {
     set_io_pin_constraint -region $edge:[format %.3f $start]-[format %.3f [expr {$start + $share}]] \
       -pin_names $names -group -order
   }
+}
+
+# Macro pins on tracks
+# A macro's pins on a horizontal layer meet that layer's tracks only at some rows, which repeat every
+# least common multiple of the row height and the track pitch (2.16 um for M4 on ASAP7). Off them,
+# the router finds no access to any pin. The nearest such row that keeps the macro inside the core
+# is taken.
+proc on_track_bottom {master bottom} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pin_y ""
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach shape [[lindex [$term getMPins] 0] getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getDirection] eq "HORIZONTAL"} {
+        set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        break
+      }
+    }
+    if {$pin_y ne ""} {
+      break
+    }
+  }
+  if {$pin_y eq ""} {
+    return $bottom
+  }
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  for {set shift 0} {$shift <= $step} {incr shift} {
+    foreach candidate [list [expr {$bottom + $shift * $row_height}] [expr {$bottom - $shift * $row_height}]] {
+      if {$candidate < [$core yMin] || $candidate + [$master getHeight] > [$core yMax]} {
+        continue
+      }
+      if {($candidate + $pin_y - $origin) % $step == 0} {
+        return $candidate
+      }
+    }
+  }
+  error "floorplan: no row puts the pins of [$master getName] on the tracks of [$layer getName]"
 }

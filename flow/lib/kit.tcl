@@ -3,6 +3,13 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_L
 set kit_macro fakeram_256x128
+set kit_corner_codes {slow SS typical TT fast FF}
+set kit_cell_layouts [list $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# Same bar as in synthesis, plus SLVT sequential cells, which repair would otherwise pick for
+# clock-to-output and leak on every register.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
 proc read_physical_views {} {
   global kit_dir kit_macro
@@ -12,24 +19,38 @@ proc read_physical_views {} {
   read_lef $kit_dir/lef/$kit_macro.lef
 }
 
+# Libraries of one corner, for the corner given or for the only one
+proc read_corner_libraries {corner {scene ""}} {
+  global kit_dir kit_macro kit_corner_codes
+  set lib_dir $kit_dir/lib/NLDM
+  set code [dict get $kit_corner_codes $corner]
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+  }
+  read_liberty {*}$options $lib_dir/$kit_macro.lib
+}
+
 # Slow corner only: placement times setup. The macro has a typical view alone, which the
 # constraints derate.
 proc read_timing_views {} {
-  global kit_dir kit_macro
-  set lib_dir $kit_dir/lib/NLDM
-  foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/$kit_macro.lib
+  global kit_dont_use
+  read_corner_libraries slow
+  set_dont_use [get_lib_cells $kit_dont_use]
+}
 
-  # Same bar as in synthesis, plus SLVT sequential cells, which repair would otherwise pick
-  # for clock-to-output and leak on every register.
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*
-    DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}]
+# Slow and fast corners in one session, for the clock tree and every repair after it
+proc read_corner_views {corners} {
+  global kit_dont_use
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_corner_libraries $corner $corner
+  }
+  set_dont_use [get_lib_cells $kit_dont_use]
 }
 
 proc set_wire_values {} {

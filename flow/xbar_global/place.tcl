@@ -10,6 +10,11 @@ open_stage scan
 # It goes on from the first placement, so that the stitched chains keep their order.
 global_placement -timing_driven -incremental -density $place_density
 
+# Port buffers
+# Every port that switches gets a buffer of its own beside its pin, so that no pin meets logic
+# directly. The clock port is left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Electrical repair
 # This also builds the scan enable's buffer tree, since scan_en is free in these constraints.
 estimate_parasitics -placement

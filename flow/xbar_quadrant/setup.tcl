@@ -75,7 +75,47 @@ set scan_edge right
 # A chain must not end on the first flop of a sync_cell; this partition has none.
 set sync_first_stages {*_sync.first*}
 
+# Port buffers: the contract's driver, an LVT BUFx2
+set port_buffer BUFx2_ASAP7_75t_L
+
 # Placement
 # A lower target density spreads the logic further from the macro channels for more wire and no
 # less congestion.
 set place_density 0.60
+
+# Clock tree
+# LVT buffers, the largest at the root. The platform prices clock wires at 51 ohm/um, where M5,
+# on which the trunks run with M4 and M6, has 19.
+set timing_corners {slow fast}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_slew 50
+set clock_skew 30
+
+# Macro clocks
+# Each macro's clock gate gets a buffer beside the macro's clock pin and is hung on the register tree
+# where the pin leads the registers' mean arrival by 60 ps at the slow corner. The macro's read has
+# several hundred ps to spare, while its 50 ps hold would otherwise take a chain of hold buffers on
+# each of its 138 inputs.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_branch_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 60
+set macro_clock_reach 80
+
+# Hold
+# The macro asks 50 ps of hold at every corner, from a typical view alone. Its inputs get 20 ps more
+# than the other ends, as uncertainty at its clock pin on top of the constraints' 6 ps.
+set hold_uncertainty 6
+set hold_margin 5
+set macro_hold_margin 20
+
+# Routing
+# Global routing keeps a quarter of every layer's tracks in hand for detailed routing, as the kit's
+# own flow does.
+set routing_adjustment 0.25
+set route_threads 8
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
