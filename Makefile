@@ -11,3 +11,6 @@ include tools/verify.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+include flow/top.mk
+include tools/top.mk

@@ -3,8 +3,9 @@
 # Unconstrained endpoints
 # The D pins of the two reset synchronizers' first stages are held only by the set_max_delay on
 # their asynchronous ports, which check_setup does not count. Such an endpoint passes if a timed
-# path reaches it from its port. Every other endpoint must have a clocked check, as in the
-# partitions.
+# path reaches it from its port. Once the tree is built, check_setup also lists the inputs that
+# nothing reads (the two low address bits of each AXI channel), which pass too. Every other
+# endpoint must have a clocked check, as in the partitions.
 proc check_top_endpoints {report} {
   check_setup -unconstrained_endpoints -verbose > $report
   set stream [open $report]
@@ -12,8 +13,14 @@ proc check_top_endpoints {report} {
   close $stream
   set open_ends {}
   set bounded 0
+  set unread 0
   foreach line $lines {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+      incr unread
       continue
     }
     set paths [find_timing_paths -to [get_pins $name] -path_delay max]
@@ -27,7 +34,8 @@ proc check_top_endpoints {report} {
   if {[llength $open_ends] > 0} {
     error "[llength $open_ends] unconstrained endpoints, first [lindex $open_ends 0] (see $report)"
   }
-  puts "check: every endpoint is constrained ($bounded by a maximum delay from their port alone)"
+  puts "check: every endpoint is constrained ($bounded by a maximum delay from their port alone,\
+    $unread inputs that nothing reads)"
 }
 
 # Port buffers

@@ -19,7 +19,8 @@ set_wire_values
 # Outline
 # The die is closed around the partitions' LEF sizes, a quadrant Qw x Qh and the global Gw x Gh,
 # starting from the south-west corner:
-#   u_quadrant2 in the south-west corner, inside an edge strip of about 2.7 um
+#   u_quadrant2 in the south-west corner, inside a west strip of about 2.7 um and a south strip of
+#     about 5 um
 #   u_quadrant0 above it, with a channel of at most 10.8 um between the two
 #   height H = top of u_quadrant0 plus a north strip as wide as the south one
 #   width  W = 1.2 H
@@ -28,10 +29,11 @@ set_wire_values
 # Each partition then moves to the nearest spot at which its pins meet the top's tracks, which recur
 # every 0.432 um across and every 2.16 um up and down. That sets the channel between stacked
 # quadrants to 9.72 um. With quadrants of 150.12 x 158.49 um and a global of 82.134 x 314.01 um
-# the die comes to 397.872 x 331.56 um, with edge strips of 2.38 to 2.59 um, vertical channels of
-# 5.13 and 5.4 um, and a south strip of 6.48 um under the global, which is 2.97 um shorter than two
-# stacked quadrants. A first outline of the nominal size fixes the grids, which start at the die's
-# corner and do not move when the outline is made again at its final size.
+# the die comes to 403.056 x 335.88 um, with north and south strips of 4.59 um, east and west
+# strips of 2.38 and 2.59 um, vertical channels of 7.72 and 7.99 um, and 10.8 um under the global,
+# which is 2.97 um shorter than two stacked quadrants. A first outline of the nominal size fixes the
+# grids, which start at the die's corner and do not move when the outline is made again at its
+# final size.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -52,7 +54,7 @@ proc make_outline {width height} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
 
-set die_height [expr {2 * $edge_strip + 2 * $quadrant_height + $quadrant_channel}]
+set die_height [expr {2 * $north_south_strip + 2 * $quadrant_height + $quadrant_channel}]
 make_outline [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}] $die_height
 
 # West column
@@ -62,7 +64,7 @@ proc box_um {name} {
   return [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
     [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
 }
-place_partition u_quadrant2 $edge_strip $edge_strip [dict get $partition_orientations u_quadrant2] nearest nearest
+place_partition u_quadrant2 $edge_strip $north_south_strip [dict get $partition_orientations u_quadrant2] nearest nearest
 lassign [box_um u_quadrant2] q2_x0 q2_y0 q2_x1 q2_y1
 place_partition u_quadrant0 $q2_x0 [expr {$q2_y1 + $quadrant_channel}] [dict get $partition_orientations u_quadrant0] \
   nearest down

@@ -18,8 +18,13 @@ set partition_orientations {
 # built from: a strip of top rows along every die edge for the port buffers, the channel between two
 # stacked quadrants where the tile network and the register interface come in, and the strip above
 # the global, where the control signals cross from east to west beside the clock and scan pins.
+# The north and south strips set the die's height, and with it the width at 1.2:1, which goes to
+# the two vertical channels. At 2.7 um the channels came to 5.1 and 5.4 um, and global routing found
+# 2.8% of the die over what detailed routing can fill, all of it in those channels, which carry the
+# buses to the global, their RETIME registers and the trace bus. At 5.0 um they come to about 8 um.
 set aspect_ratio 1.2
 set edge_strip 2.7
+set north_south_strip 5.0
 set quadrant_channel 10.8
 set north_strip 12.0
 set largest_channel 12.0
@@ -71,3 +76,33 @@ set sync_flops {u_rst_step_sync.* u_rst_ctrl_sync.*}
 # The partitions' setting. The top's cells, taps and port buffers fill about a fifth of the rows in
 # its strips and channels, so the target binds only where the channels are narrowest.
 set place_density 0.60
+
+# Clock tree
+# LVT buffers as in the partitions, the largest at the root. Each partition's clock pin is a sink
+# whose insertion delay comes from the max_clock_tree_path arcs of its timing views, so the tree
+# reaches the partition pins early by that much and the top's registers late, level with the
+# partitions' own registers.
+set timing_corners {slow fast}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_slew 50
+set clock_skew 30
+
+# The control tree is delayed at its root to meet the step tree, by a chain of at most this many
+# buffers.
+set clock_align_buffer BUFx4_ASAP7_75t_L
+set clock_align_limit 40
+
+# Hold
+set hold_margin 5
+
+# Routing
+# Global routing keeps a quarter of every layer's tracks in hand for detailed routing, as the kit's
+# own flow and the partitions do.
+set routing_adjustment 0.25
+set route_threads 8
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,103 @@
+Top route, GDS, flat timing and sign-off
+========================================
+
+The top runs from its floorplan to its final layout in under two minutes of wall time on four
+threads (eight in detailed routing), on the partitions' final views: floorplan 2 s, scan 8 s,
+placement 8 s, clock trees 13 s, global route and repair 13 s, detailed route 10 s, fill and the
+final files 6 s, and 34 s to merge the partitions' layouts into the GDS (``make top-gds``).
+
+.. image:: xbar_top_route.png
+   :width: 60%
+
+Stages
+------
+
+Slack is the worst over all path groups, with both corners loaded in one session, the flow's
+constraints (``scan_en`` free, its setup dropped once the tree is built) and the partitions timed
+by their views.
+
+=======================  ==============  ==============  ==============  ==============
+Stage                    setup slow      hold slow       setup fast      hold fast
+=======================  ==============  ==============  ==============  ==============
+clock tree, no repair    +4.7 ps         -62.2 ps        +209.9 ps       -36.5 ps
+clock tree, repaired     +46.5 ps        +18.1 ps        +226.7 ps       +6.3 ps
+global route, first      +77.0 ps        +7.0 ps         +250.2 ps       +2.2 ps
+global route, repaired   +84.0 ps        +25.4 ps        +250.4 ps       +9.1 ps
+detailed route           +83.0 ps        +27.9 ps        +250.9 ps       +9.5 ps
+final, extracted         +68.7 ps        +27.3 ps        +240.2 ps       +8.9 ps
+=======================  ==============  ==============  ==============  ==============
+
+Global route left no overflow (11 gcell edges over their adjusted capacity, all with free tracks),
+and detailed routing closed with 0 violations and 0 wiring faults. Every port buffer and trace stage
+kept its cell and place from placement (1,832 fixed cells compared).
+
+Clock trees
+-----------
+
+Latency at the final layout, in ps from the clock pins, early-late midpoint on extracted wires. A
+partition's registers are its pin arrival plus the ``max_clock_tree_path`` of its view.
+
+=============================  ===================  ===================
+Sinks                          slow                 fast
+=============================  ===================  ===================
+clk_step, 1,315 top registers  463.0 (447 to 484)   289.6 (274 to 306)
+clk_ctrl, 197 registers        485.2 (484 to 487)   284.9 (284 to 286)
+quadrant pins                  280 to 299           179 to 199
+global pin                     218.8                138.7
+latest partition register      477 to 504           299 to 327
+=============================  ===================  ===================
+
+The control tree's 16-buffer chain at its root (``xbar_top_cts.rst``) keeps it within 22 ps of the
+step registers' mean at the slow corner and 5 ps at the fast one.
+
+The final top holds 12,776 standard cells (fill and taps aside): 1,516 flops, 1,320 port buffers,
+196 clock buffers, 4,856 repair buffers from placement and the repairs, 2,452 hold buffers and 2,436
+other gates. Its own cells take 1,805 um2 with the taps.
+
+GDS
+---
+
+The router streams the top with the partitions left as empty cells, and
+``flow/xbar_top/merge_gds.py`` (KLayout) fills each from the partition's own GDS, so each copy keeps
+its own placement and orientation::
+
+    merged build/xbar_quadrant/views/xbar_quadrant.gds: xbar_quadrant, 661951 instances, 19 cells copied
+      xbar_quadrant placed 4 times: m90 1602720,691200, r0 10368,691200, m0 10368,652320, r180 1602720,652320
+    merged build/xbar_global/views/xbar_global.gds: xbar_global, 749577 instances, 7 cells copied
+      xbar_global placed 1 times: r0 642816,43200
+
+The kit's cells are taken from the top's own copies, and the merge stops if a partition's copy of
+one has another outline.
+
+Flat timing
+-----------
+
+``make -j6 flat-timing`` links the three final netlists, reads each level's parasitics (each quadrant
+copy and the global by ``read_spef -path``) and times the top's constraints of each mode in OpenROAD's
+``sta``, one session a mode and corner, with the macros' 10% derate. It fails on a negative slack or
+on a loaded net without parasitics.
+
+=============  =======================  =======================
+Mode           slow: setup / hold       fast: setup / hold
+=============  =======================  =======================
+run            +80.9 / +24.4 ps         +248.1 / +7.0 ps
+load           +80.9 / +24.4 ps         +248.1 / +7.0 ps
+shift          +870.1 / +28.0 ps        +929.4 / +9.5 ps
+=============  =======================  =======================
+
+Every loaded net had parasitics. The quadrant's came from its sign-off run, the top's and the
+global's from the flow's extraction (the global's sign-off extraction was older than its final
+netlist). Each mode and corner took about five minutes and 1 GB. The worst setup path runs from a
+``tile_src`` port across the west channel into the global's ``IN`` registers, and the worst hold
+from a ``cluster_src`` port into ``u_quadrant2``'s ``IN`` registers at the fast corner, both inside
+a partition, where the top's own sign-off sees only the views. The partitions' final netlists
+hold 11 clock buffers whose outputs drive nothing (``clkbuf_leaf_*`` in the global and in each
+quadrant); these have no parasitics and nothing to time, and are listed apart.
+
+``make flat-timing-cases`` must see the script fail on two broken inputs, and it does::
+
+    flat_case_period: flat run slow: setup WNS -425.9 ps TNS -296789.2 ps, hold WNS 24.4 ps ...
+    flat_case_global_spef: flat run slow: setup WNS 34.3 ps ... hold WNS -2.6 ps ..., 24331 nets without parasitics
+
+The first times run mode at a 600 ps step period, and the second drops all but one net of the
+global's SPEF.

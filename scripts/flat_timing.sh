@@ -1,0 +1,62 @@
+#!/bin/sh
+# Flat timing of one mode and corner: each level's final netlist and parasitics, then the timer
+#   scripts/flat_timing.sh MODE CORNER [CASE]
+# With a case from tests/cases, the case's script runs the timer on its broken input instead.
+mode=$1
+corner=$2
+case_script=$3
+build=${BUILD:-build}
+case $corner in
+  slow) code=SS ;;
+  typical) code=TT ;;
+  fast) code=FF ;;
+  *) echo "flat timing: no corner $corner"; exit 2 ;;
+esac
+
+# Sign-off's extraction of a level is taken where a whole run has left one that is newer than the
+# level's final netlist, else the flow's own.
+parasitics() {
+  extracted=$build/signoff/$1/parasitics/$code.spef
+  if [ "$extracted" -nt "$build/$1/final/$1.v" ]; then
+    echo "$extracted"
+  else
+    echo "$build/$1/final/$1.spef"
+  fi
+}
+
+for level in xbar_top xbar_quadrant xbar_global; do
+  for file in "$build/$level/final/$level.v" "$(parasitics $level)"; do
+    if [ ! -f "$file" ]; then
+      echo "flat $mode $corner: FAIL, no $file"
+      exit 1
+    fi
+  done
+done
+
+export FLAT_MODE=$mode FLAT_CORNER=$corner
+export FLAT_TOP_NETLIST=$build/xbar_top/final/xbar_top.v
+export FLAT_QUADRANT_NETLIST=$build/xbar_quadrant/final/xbar_quadrant.v
+export FLAT_GLOBAL_NETLIST=$build/xbar_global/final/xbar_global.v
+export FLAT_TOP_SPEF=$(parasitics xbar_top)
+export FLAT_QUADRANT_SPEF=$(parasitics xbar_quadrant)
+export FLAT_GLOBAL_SPEF=$(parasitics xbar_global)
+export STA=${STA:-sta}
+echo "flat parasitics: $FLAT_TOP_SPEF $FLAT_QUADRANT_SPEF $FLAT_GLOBAL_SPEF"
+
+out=$build/xbar_top/flat
+if [ -n "$case_script" ]; then
+  name=$(basename "$case_script" .sh)
+  mkdir -p "$out/cases"
+  export FLAT_REPORT=$out/cases/$name.rpt FLAT_CASE_DIR=$out/cases/$name
+  log=$out/cases/$name.log
+  sh "$case_script" > "$log" 2>&1
+else
+  mkdir -p "$out"
+  export FLAT_REPORT=$out/$mode.$corner.rpt
+  log=$out/$mode.$corner.log
+  $STA -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1
+fi
+
+# The run passes only if it printed its figures and no failure.
+grep -E '^(flat|Error)' "$log"
+grep -q "^flat $mode $corner: setup" "$log" && ! grep -q '^flat .*FAIL' "$log"
