@@ -105,8 +105,8 @@ marked planned does not exist yet.
      - At real ASAP7 areas the first outlines came to 48% utilization, and 128 trace pins at two-track spacing
        overfill a 12 um mouth once the straps are in.
      - minor
-     - Outlines recomputed, then again from the first synthesis (quadrant 150.1 x 158.5 um, die 397.9 x
-       331.6 um). Trace pins spread along the
+     - Outlines recomputed, then again from the first synthesis (quadrant 150.1 x 158.5 um, die 403.1 x
+       335.9 um). Trace pins spread along the
        edge strip or alternate on M5 and M3.
      - the partition and top floorplan checks (utilization, channel widths, pin layers)
    * - R14

@@ -476,39 +476,42 @@ fills the middle column. Every orientation is R0, MY, MX or R180 and never R90, 
    * - ``u_quadrant0``
      - NW
      - R0
-     - (2.592, 170.640)
+     - (2.592, 172.800)
      - 150.12 x 158.49
    * - ``u_quadrant1``
      - NE
      - MY
-     - (245.376, 170.640)
+     - (250.560, 172.800)
      - 150.12 x 158.49
    * - ``u_quadrant2``
      - SW
      - MX
-     - (2.592, 2.430)
+     - (2.592, 4.590)
      - 150.12 x 158.49
    * - ``u_quadrant3``
      - SE
      - R180
-     - (245.376, 2.430)
+     - (250.560, 4.590)
      - 150.12 x 158.49
    * - ``u_global``
      - middle
      - R0
-     - (158.112, 6.480)
+     - (160.704, 10.800)
      - 82.134 x 314.010
 
-The die is 397.872 x 331.560 um (1.200:1). A top-level strip of 2.4 to 2.6 um runs along every die edge,
-because each switching top port needs its own buffer and a quadrant at the very corner would leave no row for
-it. The north strip over the middle column is 11.07 um and carries the control signals that cross between east
-and west and the ``clk_step`` and scan pins. The global is 2.97 um shorter than two stacked quadrants, so it
-stands on a 6.48 um strip at the south edge. The vertical channels between the quadrants and the global are
-5.40 um (west) and 5.13 um (east), and the horizontal channels between the north and south quadrants are 9.72
-um, all within the 12 um limit. Each partition is moved to the nearest place on the site grid where all its
-pins land on the top's tracks, which for the mirrored quadrants recurs every 2.16 um vertically. The channels
-hold the ``RETIME`` registers, the stage B copies, the trace stages and their repeaters. These figures come from
-the floorplan scripts, which derive them from the partitions' abstracts.
+The die is 403.056 x 335.880 um (1.200:1). A top-level strip runs along every die edge, because each switching
+top port needs its own buffer and a quadrant at the very corner would leave no row for it: 4.59 um on the north
+and south edges, where the cluster and trace ports are, and 2.4 to 2.6 um on the west and east edges. The strip
+above the global is 11.07 um and carries the control signals that cross between east and west and the
+``clk_step`` and scan pins; the global stands on a 10.8 um strip at the south edge, since it is 2.97 um shorter
+than two stacked quadrants. The vertical channels between the quadrants and the global are 7.99 um (west) and
+7.72 um (east), and the horizontal channels between the north and south quadrants 9.72 um, all within the 12 um
+limit. The north and south strips set the die's height and so, at 1.2:1, the width that goes to the vertical
+channels: with 2.7 um strips the channels came to 5.1 and 5.4 um and the top's global route overflowed in them
+(see the top's channel record in runs/), and 5.0 um strips gave the channels room for the trace bus, the global
+buses and their registers. Each partition is moved to the nearest place on the site grid where all its pins
+land on the top's tracks, which for the mirrored quadrants recurs every 2.16 um vertically. These figures come
+from the floorplan scripts, which derive them from the partitions' abstracts.
 
 Sizes
 -----
@@ -547,8 +550,8 @@ ASAP7's areas, out of the 19,000 cells planned per quadrant. The first synthesis
 runs/) gave 14,052 cells in the quadrant and 15,958 in the global, with 2,174 and 2,334 flops, and the outlines
 were recomputed from those cells' LEF sizes at the same starting utilizations. Placement then came to 18,607
 and 21,684 cells (48.5% and 46.8%), because it adds buffers on the select and source nets. The die follows
-from the partitions: 2.592 + 150.12 + 5.40 + 82.134 + 5.13 + 150.12 + 2.376 = 397.872 um wide, and 2.43 +
-158.49 + 9.72 + 158.49 + 2.43 = 331.56 um high (0.132 mm\ :sup:`2`).
+from the partitions: 2.592 + 150.12 + 7.992 + 82.134 + 7.722 + 150.12 + 2.376 = 403.056 um wide, and 4.59 +
+158.49 + 9.72 + 158.49 + 4.59 = 335.88 um high (0.135 mm\ :sup:`2`).
 
 Partitions
 ----------
