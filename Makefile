@@ -14,3 +14,8 @@ ci:
 
 include flow/top.mk
 include tools/top.mk
+
+# Every level to GDS, its whole sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

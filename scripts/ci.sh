@@ -69,7 +69,7 @@ mkdir -p build/ci
 rm -f build/ci/*.status
 
 # Function checks run beside the flow, which uses other cores.
-start_step function signoff_only xbar_top lock,design,bench,mutants
+start_step function signoff_only xbar_top lock,design,bench,mutants,coverage
 
 # Flow of the quadrant through placement, equivalence and floorplan checks
 step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
@@ -77,7 +77,7 @@ step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
 # Every level placed, the top on the partitions' views, and the top's own floorplan check
 step "placement of every level and the partition views" make place views
 step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
-finish_step function "sign-off lock, design, bench and mutants (xbar_top)"
+finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
 
 # Constraints and taps of every level on its placed DEF, the three side by side
 for level in xbar_quadrant xbar_global xbar_top; do

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Every level from its sources to GDS, the sign-off of each level, partitions first, and the
+# project's own checks. A level is signed off only when its run ends in SIGNOFF PASS.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# One whole run; anything but SIGNOFF PASS on its last line is a miss.
+signoff_level() {
+  local level=$1
+  signoff run -j "$jobs" "signoff/$level.toml" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
+  grep -E '^(FAIL|ERROR|OPEN)' "build/signoff/$level.log"
+  tail -1 "build/signoff/$level.log"
+  tail -1 "build/signoff/$level.log" | grep -q '^SIGNOFF PASS'
+}
+
+mkdir -p build/signoff
+
+step "partitions to GDS and their views" make final views
+step "top to GDS" make top-final top-gds
+step "sign-off of xbar_quadrant" signoff_level xbar_quadrant
+step "sign-off of xbar_global" signoff_level xbar_global
+step "sign-off of xbar_top" signoff_level xbar_top
+step "flat timing across the levels" make flat-timing
+step "flat timing fails on its broken cases" make flat-timing-cases
+step "scan shift and four-state runs" make verify
+step "floorplan checks and their cases" make check-floorplan check-floorplan-cases check-top-floorplan-cases
+step "SLVT share" make count-vt count-vt-case
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -8,57 +8,64 @@ fixed latency with one step completed every cycle. The design has three levels: 
 global partition (`xbar_global`, six macros), and the top (`xbar_top`) with the step sequencer, the
 AXI4-Lite registers and schedule loader, the retiming of the global buses and the trace pipeline.
 
-![The placed top: four mirrored quadrants at the corners, the global in the middle column](runs/xbar_top_place.png)
+![The routed top: four mirrored quadrants at the corners, the global in the middle column](runs/xbar_top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. It is placed at full size on every level; clock trees, routing, GDS and
-the whole sign-off are open. Figures from placement assume ideal clocks and estimated wires, and those that
-involve the schedule macro or a partition's view rest on a typical-only macro model or on views of placed
-(not routed) partitions, so they are estimates.
+The design is **not signed off**: the quadrant's whole sign-off passes, the global's and the top's do not
+yet (see Open). Figures that involve the schedule macro rest on its typical-only timing view and are
+estimates; the top's own figures rest on the partitions' views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Step clock at SS, OCV 5%, 30 ps uncertainty | setup slack >= 0 | quadrant +64.0 ps, global +22.0 ps, top +22.1 ps (estimates, placement) | runs/placement.rst, commit 8847cc3 |
-| Total negative slack at SS | 0 | 0 on every level (placement) | runs/placement.rst, commit 8847cc3 |
-| Hold at FF, 6 ps uncertainty | slack >= 0 | open: no clock tree yet | - |
-| Control clock 500 MHz, synchronous | setup slack >= 0 | included in the top's +22.1 ps over all paths (estimate, placement) | runs/placement.rst, commit 8847cc3 |
-| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | bench, commit 2ba6996 |
-| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | bench, commit 2ba6996 |
-| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in the constraints | met at placement; early sign-off passes on every level | `make early`, commit 8847cc3 |
-| SLVT share | <= 32% per level | quadrant 0.4%, global 3.0%, top 3.6% (placed) | `make count-vt`, commit 8847cc3 |
-| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (48.5%, 46.8% placed) | runs/placement.rst, commit 1d76d49 |
-| Channels between partitions | <= 12 um | 5.13 to 9.72 um | runs/placement.rst, commit 8847cc3 |
-| Die aspect | 1.2:1, wider east-west | 397.872 x 331.560 um, 1.200:1 | runs/placement.rst, commit 8847cc3 |
-| Cells | 19,000 / 23,000 / 9,000 planned | 18,607 / 21,684 / 10,459 placed, 106,571 in all | runs/synthesis.rst, commit 8847cc3 |
-| Routing layers | partitions M1-M6, top M1-M7 | set in the flow; nothing routed yet | - |
-| Static IR drop | <= 2% per rail (1% top, 1% partition) | open | - |
-| Max transition | 100 ps data, 60 ps clock | open: repaired at placement, not yet extracted | - |
-| Mutants | the sign-off bars | pass at the top (4 survivors within the bars) | `signoff run --only mutants`, commit db9be86 |
+| Step clock, setup at SS with 5% OCV and 30 ps uncertainty | slack >= 0 | quadrant +196.5 ps, global +156.5 ps (sign-off, run mode); top +68.7 ps (flow, extracted); flat +80.9 ps | runs/signoff_partitions.rst, runs/xbar_top_route.rst, commit c68dd13 |
+| Hold at FF, 6 ps uncertainty | slack >= 0 | quadrant +6.3 ps, global +7.0 ps (sign-off); top +8.9 ps (flow); flat +7.0 ps | same |
+| Control clock 500 MHz, synchronous | slack >= 0 | in the top's figures above; clk_ctrl within 22 ps of the step registers' mean latency | runs/xbar_top_route.rst, commit c68dd13 |
+| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | bench, commit 33bf5aa |
+| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | bench, commit 33bf5aa |
+| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | in the constraints; met in the top's flow and in flat timing | constraints/, runs/xbar_top_route.rst |
+| SLVT share | <= 32% per level | quadrant 0.4%, global 3.0%, top 3.6% (placement) | `make count-vt`, commit 8847cc3 |
+| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (48.8% and 47.3% routed) | runs/placement.rst, runs/signoff_partitions.rst |
+| Channels between partitions | <= 12 um | 7.72 to 9.72 um | doc/plan.rst (Floorplan), commit c68dd13 |
+| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | commit c68dd13 |
+| Routing layers | partitions M1-M6, top M1-M7 | partitions held to M6 by their sign-off routing check; the top routes on M2-M7 in its flow | runs/signoff_partitions.rst, flow/xbar_top/setup.tcl |
+| Static IR drop | 2% per rail, 1% a level | quadrant 0.67%, global 0.78% | runs/signoff_partitions.rst |
+| Max transition | 100 ps data, 60 ps clock | met in both partitions' sign-off (electrical, clocks) | runs/signoff_partitions.rst |
+| DRC, router violations | none | 0 and 0 on both partitions and the top | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
+| Cells | 19,000 / 23,000 / 9,000 planned | 19,576 / 23,109 routed, 12,776 at the top | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
+| Mutants, coverage | sign-off bars, 90% | top 30/30 and 20/20; quadrant 93.3%; lines 100%, branches 99.2% at the top | runs/signoff_partitions.rst, commit 33bf5aa |
 | B0 ECO (hold 10 ps, transition 75 ps) | sign-off | not started | - |
+
+## RTL freeze
+
+The RTL is frozen at commit 5a67d82, its last change, on which every level has been taken to GDS and
+through its sign-off runs. From here an RTL change needs a reason from a report, a review or a failing
+test, and coverage (90% of lines and branches) is part of the landing checks.
 
 ## Building
 
 The project needs the team's synthesis, layout, simulation and equivalence tools (see
-[tools/README.rst](tools/README.rst), which lists versions and the tool behind each step), OpenROAD, Verilator,
-the ASAP7 kit of the open flow (`$FLOW_HOME/platforms/asap7`), and the `signoff` command, which is the
-project's sign-off. Everything under `build/` is made from committed files.
+[tools/README.rst](tools/README.rst), which lists versions and the tool behind each step), OpenROAD,
+Verilator, KLayout, the ASAP7 kit of the open flow (`$FLOW_HOME/platforms/asap7`), and the `signoff`
+command, which is the project's sign-off. Everything under `build/` is made from committed files.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan and placement of every level (the default) |
-| `make views` | the partitions' abstracts and timing views for the top |
+| `make final views` | the partitions' clock trees, routing, GDS and views for the top |
 | `make early` | the early sign-off of every level on its placed DEF |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
+| `make verify` | scan shift through every chain and the four-state runs |
+| `make signoff` | every level to GDS, each level's whole sign-off, flat timing and the project's own checks |
 | `make ci` | the landing checks; this is the test command that CI runs |
 
 ## Open
 
-- Clock trees, hold, routing, antennas, GDS, partition views from routed layouts, and the whole sign-off of
-  every level.
-- The project's own scan shift simulation, four-state simulation and flat timing script.
-- Coverage is not yet measured against the 90% bar.
-- `scan_en` is timed at the run clock in the flow constraints and sets the worst placed paths.
+- The global's whole sign-off fails only its mutants, measured before the bench's later runs reached it;
+  the top's whole sign-off is listed in `signoff/pending` with its misses.
+- `make signoff` rebuilds every level to GDS and runs each level's sign-off and the project's own checks;
+  it has not yet been run whole from a clean checkout.
+- `scan_en` is timed at the run clock in the flow constraints, which the partition views carry to the top.
