@@ -21,3 +21,4 @@ xbar_top,"clock trees, clk_ctrl not aligned",clock tree,-128.3,-771.5,-66.2,not 
 xbar_top,"clk_ctrl aligned at its root, 5.1 and 5.4 um channels",global route (failed: 12016 edges over),+61.8,0,+6.7,12636,not run,not recorded,xbar_top_channels.rst
 xbar_top,"north and south strips of 5.0 um, 7.7 and 8.0 um channels",final,+77.4,0,+8.6,0,0,1827,xbar_top_channels.rst
 xbar_top,same flow on the partitions' later views,final,+68.7,0,+8.9,0,0,1805,xbar_top_route.rst
+xbar_top,"whole sign-off run (FAIL: levels)",sign-off,+79.1,0,+8.6,0,0,1648,xbar_top_route.rst

@@ -29,3 +29,19 @@ xbar_quadrant,setup_slack_ns,0.196534
 xbar_quadrant,synth_cells,14052
 xbar_quadrant,timed_endpoints,15903
 xbar_quadrant,wire_length_um,193411
+xbar_top,bench_steps_per_cycle,1
+xbar_top,bench_workload_end_ns,24259
+xbar_top,bench_workload_start_ns,20259
+xbar_top,cell_area_um2,1648.24
+xbar_top,core_area_um2,134582
+xbar_top,die_area_um2,135378
+xbar_top,excepted_endpoints,12
+xbar_top,exceptions,9
+xbar_top,hold_slack_ns,0.008554
+xbar_top,max_delays_ns,3
+xbar_top,period_ns,1
+xbar_top,power_mw,11.4114
+xbar_top,setup_slack_ns,0.07906
+xbar_top,synth_cells,3952
+xbar_top,timed_endpoints,14045
+xbar_top,wire_length_um,240340

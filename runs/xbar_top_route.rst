@@ -80,14 +80,15 @@ on a loaded net without parasitics.
 =============  =======================  =======================
 Mode           slow: setup / hold       fast: setup / hold
 =============  =======================  =======================
-run            +80.9 / +24.4 ps         +248.1 / +7.0 ps
-load           +80.9 / +24.4 ps         +248.1 / +7.0 ps
-shift          +870.1 / +28.0 ps        +929.4 / +9.5 ps
+run            +82.3 / +24.5 ps         +245.2 / +7.4 ps
+load           +82.3 / +24.5 ps         +245.2 / +7.4 ps
+shift          +867.9 / +28.7 ps        +926.8 / +8.6 ps
 =============  =======================  =======================
 
-Every loaded net had parasitics. The quadrant's came from its sign-off run, the top's and the
-global's from the flow's extraction (the global's sign-off extraction was older than its final
-netlist). Each mode and corner took about five minutes and 1 GB. The worst setup path runs from a
+Every loaded net had parasitics. The top's came from its sign-off run, the partitions' from the
+flow's extraction, since their sign-off extractions were older than their final netlists. A first
+run with the quadrant's sign-off extraction and the top's own gave +80.9 / +24.4 ps and +248.1 /
++7.0 ps. Each mode and corner took about five minutes and 1 GB. The worst setup path runs from a
 ``tile_src`` port across the west channel into the global's ``IN`` registers, and the worst hold
 from a ``cluster_src`` port into ``u_quadrant2``'s ``IN`` registers at the fast corner, both inside
 a partition, where the top's own sign-off sees only the views. The partitions' final netlists
@@ -101,3 +102,53 @@ quadrant); these have no parasitics and nothing to time, and are listed apart.
 
 The first times run mode at a 600 ps step period, and the second drops all but one net of the
 global's SPEF.
+
+Sign-off
+--------
+
+One whole run (``make signoff-top``, 74 minutes, 69 of them in DRC) passed every check but one::
+
+    PASS  slack        54 of 54 items passed, 573 s
+            note: timed by the project's Liberty views as given, not flat: xbar_quadrant, xbar_global
+    PASS  clocks       24 of 24 items passed, 1026 s
+    PASS  ir           2 of 2 items passed, 1164 s
+    PASS  drc          3 of 3 items passed, 4129 s
+            note: the deck ran on 279 of the die's 1394 windows; --seed draws others
+            note: 71004 markers lie in 13 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail xbar_quadrant: no run of its own has judged this GDS; see 'signoff help levels'
+            fail xbar_global: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: ... setup_slack_ns=0.07906 hold_slack_ns=0.008554 ... power_mw=11.411 ...
+    SIGNOFF FAIL xbar_top (not signed off): 28 passed; failed: levels
+
+================================  ==============================
+Figure                            sign-off
+================================  ==============================
+setup slack, worst mode, corner   +79.1 ps
+hold slack                        +8.6 ps
+clock latency, skew, port skew    486 ps, 35.6 ps, 15.2 ps
+clock slew at the registers       25.8 ps
+static drop                       0.57% (limit 1%)
+top power on the workload         11.4 mW (partitions not counted)
+DRC markers judged                0 (71,004 stock)
+top cell area (no taps, fill)     1,648 um2
+================================  ==============================
+
+The partitions' layouts had been written again after their own passing or failing runs, so the
+levels check found no run on the GDS files that the top names. Their shapes and instances are the
+same as those merged into the top (compared cell by cell), and the rows in ``signoff/pending``
+stand until each partition has passed a whole run on those files. The global's last run also
+failed on mutants.
+
+An earlier run of the layout checks alone, before the DRC of the whole run, showed 43 markers in
+rules that stock blocks do not break (``M4.W.5``, ``M5.W.5``, ``GCUT.AUX.1``, ``M2.A.1``) in the raw
+window reports. The kit's deck, run on a 20 x 20 um clip of the layout around the worst of them,
+found none there, and the sign-off verdict judged none, so nothing was changed.
+
+Not run or not checked
+----------------------
+
+The flat timing does not judge slew, capacitance or pulse width across the boundaries, and it
+takes the partitions' parasitics from the flow's extraction. The power and IR figures leave the
+partitions out. The GDS was checked on a fifth of its windows, as sign-off draws them. No ECO was
+tried on this layout.
