@@ -15,14 +15,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The design is **not signed off**: the quadrant's whole sign-off passes, the global's and the top's do not
-yet (see Open). Figures that involve the schedule macro rest on its typical-only timing view and are
-estimates; the top's own figures rest on the partitions' views.
+The design is **not signed off**. The quadrant's whole sign-off passes. The global's last run passed every
+check but failed on a stale pending row, now removed, and has to be run again. The top's run passes every
+check but `levels`, which wants passing partition runs on the very GDS files that the top merges. Figures
+that involve the schedule macro rest on its typical-only timing view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Step clock, setup at SS with 5% OCV and 30 ps uncertainty | slack >= 0 | quadrant +196.5 ps, global +156.5 ps (sign-off, run mode); top +68.7 ps (flow, extracted); flat +80.9 ps | runs/signoff_partitions.rst, runs/xbar_top_route.rst, commit c68dd13 |
-| Hold at FF, 6 ps uncertainty | slack >= 0 | quadrant +6.3 ps, global +7.0 ps (sign-off); top +8.9 ps (flow); flat +7.0 ps | same |
+| Step clock, setup at SS with 5% OCV and 30 ps uncertainty | slack >= 0 | quadrant +196.5 ps, global +156.5 ps, top +79.1 ps (sign-off); flat +82.3 ps | runs/signoff_partitions.rst, runs/xbar_top_route.rst, commit 3307f67 |
+| Hold at FF, 6 ps uncertainty | slack >= 0 | quadrant +6.3 ps, global +7.0 ps, top +8.6 ps (sign-off); flat +7.4 ps | same |
 | Control clock 500 MHz, synchronous | slack >= 0 | in the top's figures above; clk_ctrl within 22 ps of the step registers' mean latency | runs/xbar_top_route.rst, commit c68dd13 |
 | Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | bench, commit 33bf5aa |
 | Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | bench, commit 33bf5aa |
@@ -32,11 +33,11 @@ estimates; the top's own figures rest on the partitions' views.
 | Channels between partitions | <= 12 um | 7.72 to 9.72 um | doc/plan.rst (Floorplan), commit c68dd13 |
 | Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | commit c68dd13 |
 | Routing layers | partitions M1-M6, top M1-M7 | partitions held to M6 by their sign-off routing check; the top routes on M2-M7 in its flow | runs/signoff_partitions.rst, flow/xbar_top/setup.tcl |
-| Static IR drop | 2% per rail, 1% a level | quadrant 0.67%, global 0.78% | runs/signoff_partitions.rst |
-| Max transition | 100 ps data, 60 ps clock | met in both partitions' sign-off (electrical, clocks) | runs/signoff_partitions.rst |
+| Static IR drop | 2% per rail, 1% a level | quadrant 0.67%, global 0.78%, top 0.57% (sign-off) | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
+| Max transition | 100 ps data, 60 ps clock | met at every level's sign-off (electrical, clocks) | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
 | DRC, router violations | none | 0 and 0 on both partitions and the top | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
 | Cells | 19,000 / 23,000 / 9,000 planned | 19,576 / 23,109 routed, 12,776 at the top | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
-| Mutants, coverage | sign-off bars, 90% | top 30/30 and 20/20; quadrant 93.3%; lines 100%, branches 99.2% at the top | runs/signoff_partitions.rst, commit 33bf5aa |
+| Mutants, coverage | sign-off bars, 90% | top 30/30 and 20/20; quadrant and global 93.3%; lines 100%, branches 99.2% at the top | runs/signoff_partitions.rst, commit 33bf5aa |
 | B0 ECO (hold 10 ps, transition 75 ps) | sign-off | not started | - |
 
 ## RTL freeze
@@ -64,8 +65,10 @@ command, which is the project's sign-off. Everything under `build/` is made from
 
 ## Open
 
-- The global's whole sign-off fails only its mutants, measured before the bench's later runs reached it;
-  the top's whole sign-off is listed in `signoff/pending` with its misses.
+- Whole sign-off runs of both partitions on their current GDS, then of the top, to clear `levels`
+  (listed in `signoff/pending`).
 - `make signoff` rebuilds every level to GDS and runs each level's sign-off and the project's own checks;
   it has not yet been run whole from a clean checkout.
+- Three mutant survivors in the partitions, within the bars, still want tests (runs/signoff_partitions.rst).
+- The B0 ECO (10 ps hold uncertainty, 75 ps data transition) is not started.
 - `scan_en` is timed at the run clock in the flow constraints, which the partition views carry to the top.
