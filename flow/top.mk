@@ -63,6 +63,9 @@ flat-timing-cases: $(FLAT_INPUTS)
 	done
 
 # Sign-off of the top, after the partitions' own whole runs
+# The run takes the machine's sign-off lock, so that no two whole runs share its memory. Most of it
+# is the DRC windows, which SIGNOFF_JOBS runs side by side.
+SIGNOFF_JOBS ?= 4
 signoff-top: $(BUILD)/xbar_top/final/xbar_top.def $(BUILD)/xbar_top/final/xbar_top.gds
-	flock /tmp/signoff.lock $(SIGNOFF) run signoff/xbar_top.toml -j 4 --record --out $(BUILD)/signoff/xbar_top \
+	flock /tmp/signoff.lock $(SIGNOFF) run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/xbar_top \
 	  > $(BUILD)/xbar_top/final/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/xbar_top/final/signoff.log; exit $$status

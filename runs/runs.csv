@@ -22,3 +22,7 @@ xbar_top,"clk_ctrl aligned at its root, 5.1 and 5.4 um channels",global route (f
 xbar_top,"north and south strips of 5.0 um, 7.7 and 8.0 um channels",final,+77.4,0,+8.6,0,0,1827,xbar_top_channels.rst
 xbar_top,same flow on the partitions' later views,final,+68.7,0,+8.9,0,0,1805,xbar_top_route.rst
 xbar_top,"whole sign-off run (FAIL: levels)",sign-off,+79.1,0,+8.6,0,0,1648,xbar_top_route.rst
+xbar_quadrant,"whole sign-off run (FAIL: electrical, mutants, record)",sign-off,+189.8,0,+5.5,0,0,11310,signoff_partitions.rst
+xbar_quadrant,whole sign-off run (PASS),sign-off,+196.5,0,+6.3,0,0,11298,signoff_partitions.rst
+xbar_global,"whole sign-off run (FAIL: mutants)",sign-off,+156.5,0,+7.0,0,0,11786,signoff_partitions.rst
+xbar_global,whole sign-off run (PASS),sign-off,+156.5,0,+7.0,0,0,11786,signoff_partitions.rst

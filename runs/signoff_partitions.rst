@@ -12,7 +12,7 @@ Results
 ==============================  ====================  ====================
 Figure                          xbar_quadrant         xbar_global
 ==============================  ====================  ====================
-verdict                         SIGNOFF PASS          SIGNOFF FAIL (stale row)
+verdict, last run               SIGNOFF PASS          SIGNOFF PASS
 setup slack, run, SS / TT / FF  +196.5 / +246.3 /     +156.5 / +219.5 /
                                 +270.7 ps             +251.7 ps
 hold slack, run, SS / TT / FF   +17.0 / +12.1 /       +23.4 / +16.0 /
@@ -26,8 +26,8 @@ power (workload)                32.5 mW               33.1 mW
 DRC, router violations          0, 0                  0, 0
 placed cells, utilization       19,576, 48.8%         23,109, 47.3%
 signal wire                     193,411 um            255,365 um
-mutants caught (at least 85%)   93.3%                 93.3% (46.7% first)
-run time                        36 min                38 min
+mutants caught (at least 85%)   93.3%                 93.3%
+run time, last run              32 min                32 min
 ==============================  ====================  ====================
 
 The flow's own final figures were within 1.5 ps of these at both corners (quadrant +195.7 and
@@ -61,31 +61,39 @@ the mutants::
     SIGNOFF FAIL xbar_global (not signed off): 26 passed; failed: mutants
 
 The quadrant's second run, on the buffered layout and with a bench that had gained tests meanwhile,
-passed::
+passed. Both partitions were then run once more on a GDS written without time stamps (see
+*Partition back end*), so that the top's ``levels`` check finds a passing run on the very GDS that
+the views carry. The global's run before that caught 93.3% of its mutants with the new bench, and
+failed only on the pending row that still stood for them::
+
+    FAIL  mutants      2 of 3 items passed, 1995 s
+            fail pending/*: nothing fails under the pending row xbar_global:mutants: remove the row
+
+The row was removed, and the last runs of both passed::
 
     PASS  electrical   19 of 19 items passed, 886 s
     PASS  slack        54 of 54 items passed, 886 s
     PASS  clocks       15 of 15 items passed, 1627 s
-    PASS  drc          3 of 3 items passed, 2119 s
-    PASS  mutants      2 of 2 items passed, 2145 s
+    PASS  drc          3 of 3 items passed, 1933 s
+    PASS  mutants      2 of 2 items passed, 1950 s
     SIGNOFF PASS xbar_quadrant: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
     faults, record
 
-The global's second run, with every bench run reaching the partition (the first had the workload
-run alone), caught its mutants and failed only because the pending row written after the first run
-no longer covered a failing item::
+    PASS  drc          3 of 3 items passed, 1929 s
+    PASS  mutants      2 of 2 items passed, 1935 s
+    SIGNOFF PASS xbar_global: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
 
-    PASS  slack        54 of 54 items passed, 742 s
-    PASS  gatesim      20 of 20 items passed, 1476 s
-    PASS  drc          3 of 3 items passed, 1983 s
-    FAIL  mutants      2 of 3 items passed, 1995 s
-            fail pending/*: nothing fails under the pending row xbar_global:mutants: remove the row
-    SIGNOFF FAIL xbar_global (not signed off): 26 passed; failed: mutants
+==============  ========================================  ==============================
+Run             xbar_quadrant                             xbar_global
+==============  ========================================  ==============================
+1               FAIL: electrical (port buffers), mutants  FAIL: mutants (46.7%)
+                (83.3%), record
+2               PASS                                      FAIL: stale pending row
+3               PASS, GDS without time stamps             PASS, GDS without time stamps
+==============  ========================================  ==============================
 
-Mutants caught rose from 46.7% to 93.3% (control logic 95.0%). The row is removed; a new whole run is
-needed to give the global SIGNOFF PASS, and it was not run. The survivors left, within the bars, are
-the reset term of ``e1`` in ``step_control`` (stuck at 0), the beat compare that writes macro 4 and
-the valid term of the staging enable in ``schedule_store`` (stuck at 1). Each still wants a test.
+No sign-off item of either partition is open, so ``signoff/pending`` holds no row.
 
 Notes
 -----
