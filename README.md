@@ -15,10 +15,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The design is **not signed off**. The quadrant's whole sign-off passes. The global's last run passed every
-check but failed on a stale pending row, now removed, and has to be run again. The top's run passes every
-check but `levels`, which wants passing partition runs on the very GDS files that the top merges. Figures
-that involve the schedule macro rest on its typical-only timing view and are estimates.
+The design is **not signed off**. The quadrant and the global each pass their whole sign-off on their
+current GDS. The top's last finished run passed every check but `levels`, which wants passing partition
+runs on the very GDS files that the top merges; it has to be run again. Figures that involve the schedule
+macro rest on its typical-only timing view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -65,8 +65,8 @@ command, which is the project's sign-off. Everything under `build/` is made from
 
 ## Open
 
-- Whole sign-off runs of both partitions on their current GDS, then of the top, to clear `levels`
-  (listed in `signoff/pending`).
+- A whole sign-off run of the top on the partitions' passing GDS, to clear `levels` (listed in
+  `signoff/pending`).
 - `make signoff` rebuilds every level to GDS and runs each level's sign-off and the project's own checks;
   it has not yet been run whole from a clean checkout.
 - Three mutant survivors in the partitions, within the bars, still want tests (runs/signoff_partitions.rst).
