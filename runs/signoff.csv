@@ -40,7 +40,7 @@ xbar_top,exceptions,9
 xbar_top,hold_slack_ns,0.008554
 xbar_top,max_delays_ns,3
 xbar_top,period_ns,1
-xbar_top,power_mw,11.4114
+xbar_top,power_mw,174.669
 xbar_top,setup_slack_ns,0.07906
 xbar_top,synth_cells,3952
 xbar_top,timed_endpoints,14045

@@ -145,6 +145,25 @@ rules that stock blocks do not break (``M4.W.5``, ``M5.W.5``, ``GCUT.AUX.1``, ``
 window reports. The kit's deck, run on a 20 x 20 um clip of the layout around the worst of them,
 found none there, and the sign-off verdict judged none, so nothing was changed.
 
+Second whole run
+----------------
+
+Once both partitions had passed whole runs on the GDS files that their views carry, the top was run
+again (``make signoff-top SIGNOFF_JOBS=8``, 68 minutes, most of it in DRC) and passed::
+
+    PASS  slack        54 of 54 items passed, 119 s
+    PASS  clocks       24 of 24 items passed, 439 s
+    PASS  ir           2 of 2 items passed, 748 s
+    PASS  drc          3 of 3 items passed, 2408 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... power_mw=174.67 period_ns=1 setup_slack_ns=0.07906 hold_slack_ns=0.008554 ...
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup and hold slack are those of the first run (+79.1 ps, +8.6 ps). The power figure now counts each
+partition copy with its own run's power, so it is 174.7 mW against the 11.4 mW of the top's own cells
+in the first run. The pending row for ``levels`` is removed.
+
 Not run or not checked
 ----------------------
 

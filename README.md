@@ -15,10 +15,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The design is **not signed off**. The quadrant and the global each pass their whole sign-off on their
-current GDS. The top's last finished run passed every check but `levels`, which wants passing partition
-runs on the very GDS files that the top merges; it has to be run again. Figures that involve the schedule
-macro rest on its typical-only timing view and are estimates.
+Revision A0 is **signed off**: the whole sign-off of each level, `xbar_quadrant`, `xbar_global` and
+`xbar_top`, ends in SIGNOFF PASS (runs/signoff_partitions.rst and runs/xbar_top_route.rst), and
+`signoff/pending` is empty. The B0 ECO is not started. `make signoff` has not yet been run whole from a clean
+checkout; the passing runs come from the stage-by-stage build. Figures that involve the schedule macro rest
+on its typical-only timing view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -65,8 +66,6 @@ command, which is the project's sign-off. Everything under `build/` is made from
 
 ## Open
 
-- A whole sign-off run of the top on the partitions' passing GDS, to clear `levels` (listed in
-  `signoff/pending`).
 - `make signoff` rebuilds every level to GDS and runs each level's sign-off and the project's own checks;
   it has not yet been run whole from a clean checkout.
 - Three mutant survivors in the partitions, within the bars, still want tests (runs/signoff_partitions.rst).
