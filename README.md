@@ -15,10 +15,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A0 is **signed off**: the whole sign-off of each level, `xbar_quadrant`, `xbar_global` and
-`xbar_top`, ends in SIGNOFF PASS (runs/signoff_partitions.rst and runs/xbar_top_route.rst), and
-`signoff/pending` is empty. The B0 ECO is not started. `make signoff` has not yet been run whole from a clean
-checkout; the passing runs come from the stage-by-stage build. Figures that involve the schedule macro rest
+Every level of revision A0 passes its whole sign-off: the runs of `xbar_quadrant`, `xbar_global` and
+`xbar_top` each end in SIGNOFF PASS (runs/signoff_partitions.rst, runs/xbar_top_route.rst), and
+`signoff/pending` is empty. A0 is **not yet signed off as a whole**, because that takes one `make signoff` run
+from a clean checkout, with the project's own scripts, and that run has not been made; the passing runs
+come from the stage-by-stage build. The B0 ECO is not started. Figures that involve the schedule macro rest
 on its typical-only timing view and are estimates.
 
 | Target | Limit | Result | Source |
