@@ -26,3 +26,4 @@ xbar_quadrant,"whole sign-off run (FAIL: electrical, mutants, record)",sign-off,
 xbar_quadrant,whole sign-off run (PASS),sign-off,+196.5,0,+6.3,0,0,11298,signoff_partitions.rst
 xbar_global,"whole sign-off run (FAIL: mutants)",sign-off,+156.5,0,+7.0,0,0,11786,signoff_partitions.rst
 xbar_global,whole sign-off run (PASS),sign-off,+156.5,0,+7.0,0,0,11786,signoff_partitions.rst
+xbar_top,"second whole sign-off run, partitions passing",sign-off (PASS),+79.1,0,+8.6,0,0,1648,xbar_top_route.rst

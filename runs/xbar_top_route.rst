@@ -80,20 +80,20 @@ on a loaded net without parasitics.
 =============  =======================  =======================
 Mode           slow: setup / hold       fast: setup / hold
 =============  =======================  =======================
-run            +82.3 / +24.5 ps         +245.2 / +7.4 ps
-load           +82.3 / +24.5 ps         +245.2 / +7.4 ps
+run            +83.4 / +24.4 ps         +248.7 / +6.7 ps
+load           +83.4 / +24.4 ps         +248.7 / +6.7 ps
 shift          +867.9 / +28.7 ps        +926.8 / +8.6 ps
 =============  =======================  =======================
 
-Every loaded net had parasitics. The top's came from its sign-off run, the partitions' from the
-flow's extraction, since their sign-off extractions were older than their final netlists. A first
-run with the quadrant's sign-off extraction and the top's own gave +80.9 / +24.4 ps and +248.1 /
-+7.0 ps. Each mode and corner took about five minutes and 1 GB. The worst setup path runs from a
-``tile_src`` port across the west channel into the global's ``IN`` registers, and the worst hold
-from a ``cluster_src`` port into ``u_quadrant2``'s ``IN`` registers at the fast corner, both inside
-a partition, where the top's own sign-off sees only the views. The partitions' final netlists
-hold 11 clock buffers whose outputs drive nothing (``clkbuf_leaf_*`` in the global and in each
-quadrant); these have no parasitics and nothing to time, and are listed apart.
+Every loaded net had parasitics, all three levels' from their passing sign-off runs. Earlier runs on
+the same netlists with the flow's own extraction for some levels were within 7 ps of these (+80.9 to
++89.5 ps of setup at the slow corner, +7.0 to +8.9 ps of hold at the fast one). Each mode and corner
+took about five minutes and 1 GB. The worst setup path runs from a ``tile_src`` port across the west
+channel into the global's ``IN`` registers, and the worst hold from a ``cluster_src`` port into
+``u_quadrant2``'s ``IN`` registers at the fast corner, both inside a partition, where the top's own
+sign-off sees only the views. The partitions' final netlists hold 11 clock buffers whose outputs
+drive nothing (``clkbuf_leaf_*`` in the global and in each quadrant); these have no parasitics and
+nothing to time, and are listed apart.
 
 ``make flat-timing-cases`` must see the script fail on two broken inputs, and it does::
 
@@ -149,7 +149,8 @@ Second whole run
 ----------------
 
 Once both partitions had passed whole runs on the GDS files that their views carry, the top was run
-again (``make signoff-top SIGNOFF_JOBS=8``, 68 minutes, most of it in DRC) and passed::
+again (``make signoff-top SIGNOFF_JOBS=8``, 41 minutes once it had the lock, 40 of them in DRC) and
+passed::
 
     PASS  slack        54 of 54 items passed, 119 s
     PASS  clocks       24 of 24 items passed, 439 s
@@ -167,7 +168,7 @@ in the first run. The pending row for ``levels`` is removed.
 Not run or not checked
 ----------------------
 
-The flat timing does not judge slew, capacitance or pulse width across the boundaries, and it
-takes the partitions' parasitics from the flow's extraction. The power and IR figures leave the
-partitions out. The GDS was checked on a fifth of its windows, as sign-off draws them. No ECO was
-tried on this layout.
+The flat timing does not judge slew, capacitance or pulse width across the boundaries. The first
+run's power and IR figures leave the partitions out; the second run's power counts them, and its
+drop (0.57%) did not change. The GDS was checked on a fifth of its windows, as sign-off draws them.
+No ECO was tried on this layout.
