@@ -24,8 +24,8 @@ on its typical-only timing view and are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Step clock, setup at SS with 5% OCV and 30 ps uncertainty | slack >= 0 | quadrant +196.5 ps, global +156.5 ps, top +79.1 ps (sign-off); flat +82.3 ps | runs/signoff_partitions.rst, runs/xbar_top_route.rst, commit 3307f67 |
-| Hold at FF, 6 ps uncertainty | slack >= 0 | quadrant +6.3 ps, global +7.0 ps, top +8.6 ps (sign-off); flat +7.4 ps | same |
+| Step clock, setup at SS with 5% OCV and 30 ps uncertainty | slack >= 0 | quadrant +196.5 ps, global +156.5 ps, top +79.1 ps (sign-off); flat +83.4 ps | runs/signoff_partitions.rst, runs/xbar_top_route.rst, commit 3307f67 |
+| Hold at FF, 6 ps uncertainty | slack >= 0 | quadrant +6.3 ps, global +7.0 ps, top +8.6 ps (sign-off); flat +6.7 ps | same |
 | Control clock 500 MHz, synchronous | slack >= 0 | in the top's figures above; clk_ctrl within 22 ps of the step registers' mean latency | runs/xbar_top_route.rst, commit c68dd13 |
 | Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | bench, commit 33bf5aa |
 | Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | bench, commit 33bf5aa |
