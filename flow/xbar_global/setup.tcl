@@ -105,8 +105,8 @@ set macro_clock_reach 80
 
 # Hold
 # The macro asks 50 ps of hold at every corner, from a typical view alone. Its inputs get 20 ps more
-# than the other ends, as uncertainty at its clock pin on top of the constraints' 6 ps.
-set hold_uncertainty 6
+# than the other ends, as uncertainty at its clock pin on top of the layout constraints' 10 ps.
+set hold_uncertainty 10
 set hold_margin 5
 set macro_hold_margin 20
 
