@@ -27,7 +27,8 @@ step() {
 # One whole run; anything but SIGNOFF PASS on its last line is a miss.
 signoff_level() {
   local level=$1
-  signoff run -j "$jobs" "signoff/$level.toml" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
+  local threads=${2:-$jobs}
+  signoff run -j "$threads" "signoff/$level.toml" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
   grep -E '^(FAIL|ERROR|OPEN)' "build/signoff/$level.log"
   tail -1 "build/signoff/$level.log"
   tail -1 "build/signoff/$level.log" | grep -q '^SIGNOFF PASS'
@@ -35,11 +36,21 @@ signoff_level() {
 
 mkdir -p build/signoff
 
-step "partitions to GDS and their views" make final views
-step "top to GDS" make top-final top-gds
+# The two partitions' layouts go side by side.
+step "partitions to GDS and their views" make -j2 final views
+
+# The top is laid out while the partitions are signed off, one whole sign-off at a time.
+(make top-final top-gds > build/signoff/top_layout.log 2>&1; echo $? > build/signoff/top_layout.status) &
+top_layout=$!
 step "sign-off of xbar_quadrant" signoff_level xbar_quadrant
 step "sign-off of xbar_global" signoff_level xbar_global
-step "sign-off of xbar_top" signoff_level xbar_top
+wait "$top_layout"
+top_layout_result() {
+  tail -5 build/signoff/top_layout.log
+  [ "$(cat build/signoff/top_layout.status 2>/dev/null)" = 0 ]
+}
+step "top to GDS" top_layout_result
+step "sign-off of xbar_top" signoff_level xbar_top 8
 step "flat timing across the levels" make flat-timing
 step "flat timing fails on its broken cases" make flat-timing-cases
 step "scan shift and four-state runs" make verify
