@@ -125,3 +125,48 @@ marked planned does not exist yet.
        still gives the null step.
      - ``+test=restart`` and ``+test=reset_step`` (null step and first words after each), and the equivalence
        check of the layout netlist against the RTL
+   * - R16
+     - A second review, before B0: A0 is repaired to exactly 6 ps of hold uncertainty and 100 ps of data
+       transition. B0 asks 10 ps and 75 ps with the floorplan and trees frozen, and one resize or buffer on
+       each of a quadrant's 768 select nets alone passes its 4% budget of about 760 cells.
+     - serious
+     - The layout constraints repair A0 to 10 ps of hold uncertainty and 70 ps of data transition, with the
+       5 ps hold margin on top, while sign-off keeps A0's own limits. The specification gives B0 a change
+       budget per level.
+     - the A0 layout flow (repair targets in each level's layout constraints) and the B0 sign-off
+       configuration (planned)
+   * - R17
+     - ``clk_ctrl`` arrives 25 ps after ``clk_step`` at the pins. A ``STEP_LAST`` or loader crossing repaired to
+       5 ps of hold slack against 6 ps of uncertainty fails by 14 ps, while sign-off, with both clocks from
+       time 0, passes it.
+     - serious
+     - The interface specification allows 25 ps between the two clock pins, either way, and the constraints
+       add it to the uncertainty of every path between the two clocks (55 ps setup, 31 ps hold).
+     - the top's sign-off timing in every mode and the flat timing run, with the added uncertainty
+   * - R18
+     - ``step_restart`` comes right after ``step_run`` falls and clears the active selects while the last step is
+       still on its way, or it comes long after the halt, when the select gates are closed and the old selects
+       survive into the first resumed step.
+     - serious
+     - Already in the design: a restart is accepted only when ``run_q``, the two stages and the top's e0 to e2
+       are all low, so the earliest clear comes three cycles after the last step-cycle, and the restart opens
+       the active gates itself. The specification now says both.
+     - ``+test=restart``, restarts 3 to 7 cycles after ``step_run`` falls (accepted from 5) and one 40 cycles
+       into a halt followed by a null step, every destination bit checked. Each part fails on a design that
+       accepts a restart without the halt or does not open the gates for it.
+   * - R19
+     - ``STEP_LAST`` is lowered from 199 to 50 while the exchange is halted at step 100. A sequencer that wraps
+       on equality then runs words 101 to 255, some never loaded.
+     - serious
+     - Already in the design and the model: the wrap compares greater-or-equal, so the step in hand ends the
+       period and the counter then runs 0 to 50.
+     - ``+test=step_last``, ``STEP_LAST`` 3 written while halted at step 8, the ``step_index`` sequence checked
+       as 7, 8, 0, 1, 2, 3, 0. It fails on a sequencer that wraps on equality.
+   * - R20
+     - ``rst_step_n`` is held for 20 cycles while the trace team captures. If the trace stages were reset,
+       ``trace_out`` would carry zeros that the capture buffer stores as real samples.
+     - minor
+     - Already in the design: the trace registers have no reset and no enable, and the interface specification
+       says that ``trace_out`` is neither reset nor frozen.
+     - ``+test=reset_step``, ``trace_out`` compared with ``trace_in`` two cycles earlier in every cycle, in at
+       least 60 cycles of step reset and 20 halted ones

@@ -4,7 +4,7 @@ Daet-XBAR interface
 
 The exchange has two clock domains. The step domain (``clk_step``, 1.0 ns) carries the cluster, tile, trace and
 step control ports and the whole datapath. The control domain (``clk_ctrl``, 2.0 ns, divided from ``clk_step``
-outside with rising edges aligned at our pins) carries the AXI4-Lite slave. This document gives what is seen at
+outside, with rising edges aligned at our pins to within 25 ps) carries the AXI4-Lite slave. This document gives what is seen at
 the ports and registers of ``xbar_top`` and of its two partitions. The reasons and derivations are in
 *Daet-XBAR specification*.
 
@@ -36,7 +36,8 @@ Top ports
      - 1
      -
      -
-     - control clock, 2.0 ns (10 ns in shift mode), rising edges aligned with ``clk_step``
+     - control clock, 2.0 ns (10 ns in shift mode), each rising edge within 25 ps of a ``clk_step`` rising edge
+       at the pins, either way
    * - ``rst_step_n``
      - in
      - 1

@@ -277,7 +277,11 @@ t-5 to t, that is, when the registered restart meets a halted exchange. Otherwis
 restart sets the counter to 0 at once and, three cycles later at the partitions, sets the active selects and
 ``step_index`` to 8'hFF. The next step-cycle is then a null step and the one after applies word 0.
 The ``IN``, ``OUT`` and ``RETIME`` registers are not cleared by a restart, so bits already on their way are
-delivered as the step-cycle rule gives. ``step_run`` may rise in the cycle after an accepted restart. A restart
+delivered as the step-cycle rule gives. The restart opens the active select clock gates for the cycle of the
+clear, however long the exchange has been halted, and the shadow bytes need no clear, because they are always
+loaded again in the cycle before the active bytes take them. The last step-cycle of a halt comes in the sixth
+cycle after the last cycle with ``step_run`` high and the earliest clear in the ninth, so a restart never
+overwrites a step that is still on its way. ``step_run`` may rise in the cycle after an accepted restart. A restart
 is required after load mode, because the active registers still hold a word read before the schedule changed.
 
 STEP_LAST
@@ -344,9 +348,12 @@ Clocks
      - AXI4-Lite registers, register side of the loader
 
 The clock controller of the chip divides ``clk_ctrl`` from ``clk_step`` and aligns their rising edges at our
-pins. The two are therefore timed together as synchronous clocks, and the crossings between them (the
-``STEP_LAST`` copy, the loader request and done levels, the load word and target, the status bits) are
-ordinary one-cycle paths of 1 ns, with no synchronizer. A ``clk_ctrl`` register holds its value for two
+pins to within 25 ps, either way. The two are therefore timed together as synchronous clocks, and the crossings
+between them (the ``STEP_LAST`` copy, the loader request and done levels, the load word and target, the status
+bits) are ordinary one-cycle paths of 1 ns, with no synchronizer. Both clocks start at time 0 in the
+constraints, so the 25 ps is added to the uncertainty of every path between them, in both directions (55 ps
+for setup and 31 ps for hold). These paths lie inside the top, so no timing view of the exchange shows them,
+and the chip must keep the skew at the pins within that figure. A ``clk_ctrl`` register holds its value for two
 ``clk_step`` cycles, so every crossing into ``clk_step`` starts at a register that is stable for a whole
 ``clk_ctrl`` period, and no behaviour depends on which ``clk_step`` edge coincides with a ``clk_ctrl`` edge.
 In shift mode both clocks run at 10 ns.
@@ -750,3 +757,29 @@ through an ECO on the frozen A0 database. Hold uncertainty rises to 10 ps and th
 75 ps. The ECO keeps setup WNS non-negative, keeps hold buffers under 10% of the cell area, and adds, resizes or
 moves under 4% of the cells of each partition. The floorplan, macros, pins and clock tree stay frozen. The
 quadrant is one hardened block placed four times, so its fix is made once and must hold in all four placements.
+
+A0 cannot be changed once it has taped out, so it is built with room for B0. Its layout is repaired to 10 ps of
+hold uncertainty (35 ps between the two clocks) and 70 ps of data transition, with the flow's usual 5 ps hold
+margin on top, while its sign-off keeps A0's own 6 ps and 100 ps. Without that, a quadrant's 768 select nets
+and its few thousand short shadow-to-active and scan paths, repaired to 6 ps and 100 ps, could each need a
+resize or a buffer in B0, which alone is more than its change budget.
+
+.. list-table:: B0 change budget, 4% of each level's A0 routed cells
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - A0 routed cells (planned)
+     - Cells that B0 may add, resize or move
+   * - ``xbar_quadrant``
+     - 19,000
+     - 760
+   * - ``xbar_global``
+     - 23,000
+     - 920
+   * - ``xbar_top``
+     - 9,000
+     - 360
+
+The budget is recounted from the A0 database that B0 starts from. Hold buffers are also held under 10% of each
+level's cell area.
