@@ -14,6 +14,7 @@ ci:
 
 include flow/top.mk
 include tools/top.mk
+include flow/handoff.mk
 
 # Every level to GDS, its whole sign-off and the project's own checks
 .PHONY: signoff

@@ -1,0 +1,102 @@
+==============================
+Daet-XBAR integration notes
+==============================
+
+The exchange is delivered as one hard block, ``xbar_top``, that holds four copies of the quadrant partition and
+the global partition. The chip places it as a macro of 403.056 x 335.880 um and connects its clocks, resets,
+supplies and ports as described here. The port list, the registers and the behaviour at the ports are in
+*Daet-XBAR interface*, and the derivations in *Daet-XBAR specification*.
+
+Hand-off files
+==============
+
+``make handoff`` collects the files of a revision under ``build/handoff/REVISION/LEVEL``, with ``REVISION`` A0
+by default. The top's files are the ones that the chip needs. The partitions' files are there for a flat
+analysis of the whole exchange.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the partitions merged into the top
+   * - ``LEVEL.lef``
+     - abstract with pins, obstructions on every layer used and the M7 (top) or M6 (partition) supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each written in a session of its own with one corner loaded
+   * - ``LEVEL.v``
+     - routed netlist, with the scan chains as stitched
+   * - ``LEVEL.spef``
+     - parasitics of the routed layout
+   * - ``constraints/``
+     - the constraints by mode (``run.sdc``, ``load.sdc``, ``shift.sdc``) and the files that they read
+
+Clocks
+======
+
+``clk_step`` (1.0 ns) enters on the north edge over the middle column, and ``clk_ctrl`` (2.0 ns) on the east edge.
+The chip divides ``clk_ctrl`` from ``clk_step`` and must deliver every rising edge of ``clk_ctrl`` within 25 ps
+of a rising edge of ``clk_step`` at the pins, either way. The crossings between the two clocks are one-cycle
+paths inside the top with no synchronizer, and they are closed for that skew, which the constraints add to the
+uncertainty between the two clocks. These paths do not appear in the timing model, so the chip's timing of
+the block cannot check them, and a larger skew at the pins is not allowed. In shift mode both clocks run at
+10 ns.
+
+The insertion delay from each clock pin to the registers is given by the timing model's arcs. The port budgets
+count from the mean clock arrival at the block's port registers, so the chip's clock tree should balance the
+block's clock pins against its own registers with that insertion delay.
+
+Resets and modes
+================
+
+``rst_step_n`` and ``rst_ctrl_n`` are asynchronous inputs that the block synchronizes to its own clocks. They
+must stay low for at least 8 ``clk_step`` cycles and 4 ``clk_ctrl`` cycles. ``load_mode`` selects the load mode and ``scan_en`` the shift mode.
+Both are static in the functional modes: ``scan_en`` is held low outside scan tests, and ``load_mode`` changes
+only while the exchange is halted, as the interface specification describes. The trace bus passes through the
+block with a latency of exactly 2 ``clk_step`` cycles in every mode and through both resets.
+
+Port budgets
+============
+
+Every budget is the time used outside the block, counted from the mean clock arrival at the block's port
+registers, and the minimum delay is 0. The external driver assumed on every input is ``BUFx2_ASAP7_75t_L`` and
+the external load on every output is 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Budget in and out (ps)
+   * - ``cluster_*``
+     - ``clk_step``
+     - 400
+   * - ``tile_*``
+     - ``clk_step``
+     - 500
+   * - ``trace_*``
+     - ``clk_step``
+     - 550
+   * - ``s_axi_*``
+     - ``clk_ctrl``
+     - 900
+
+The step control ports, the resets and the scan ports have the budgets given in the interface specification.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins are the M7 straps that run over
+the whole block, and the chip's M8 grid connects to them along their length. The static IR drop inside the
+block is under 1% of the supply with a source on every M7 strap, and the chip's grid has the other 1% of the
+2% budget. The block routes on M1 to M7, so the chip routes over it on M8 and above only.
+
+Revisions
+=========
+
+A0 and B0 have the same outline, pins, macros and clock trees, so the chip's floorplan and clock tree serve
+both. B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to 75 ps, and changes only
+cells inside the block. The chip takes the timing models of the revision that it builds.

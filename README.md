@@ -11,7 +11,8 @@ AXI4-Lite registers and schedule loader, the retiming of the global buses and th
 ![The routed top: four mirrored quadrants at the corners, the global in the middle column](runs/xbar_top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the notes for chip integration in
+[doc/integration.rst](doc/integration.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
@@ -63,6 +64,7 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
 | `make verify` | scan shift through every chain and the four-state runs |
 | `make signoff` | every level to GDS, each level's whole sign-off, flat timing and the project's own checks |
+| `make handoff` | the hand-off files of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), see [doc/integration.rst](doc/integration.rst) |
 | `make ci` | the landing checks; this is the test command that CI runs |
 
 ## Open
