@@ -11,6 +11,19 @@ set kit_cell_layouts [list $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds $kit_dir/gd
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
+# Hold repair with the kit's delay cells
+# An HB4xp67 gives about 28 ps at FF for the area of a BUFx4, against 11 ps from a BUFx2, so hold
+# repair takes about half the area with them. The bar above keeps them out of every other repair,
+# where their weak drive would only slow the paths.
+set kit_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {args} {
+  global kit_hold_cells
+  unset_dont_use [get_lib_cells $kit_hold_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $kit_hold_cells]
+}
+
 proc read_physical_views {} {
   global kit_dir kit_macro
   read_lef $kit_dir/lef/asap7_tech_1x_201209.lef

@@ -38,7 +38,7 @@ report_corner_timing cts_tree $timing_corners
 set_macro_hold_margin $macro_master $hold_uncertainty $macro_hold_margin
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

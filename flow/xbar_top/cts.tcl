@@ -33,7 +33,7 @@ report_top_corner_timing cts_tree $timing_corners
 # Repair at both corners
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

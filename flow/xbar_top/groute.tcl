@@ -24,7 +24,7 @@ report_top_corner_timing groute_first $timing_corners
 # Repair on global-route parasitics
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/groute/congestion.rpt
