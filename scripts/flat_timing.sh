@@ -2,10 +2,16 @@
 # Flat timing of one mode and corner: each level's final netlist and parasitics, then the timer
 #   scripts/flat_timing.sh MODE CORNER [CASE]
 # With a case from tests/cases, the case's script runs the timer on its broken input instead.
+# REVISION=B0 takes the ECO's layouts, sign-off runs and constraints in place of A0's.
 mode=$1
 corner=$2
 case_script=$3
 build=${BUILD:-build}
+case ${REVISION:-A0} in
+  A0) stage=final run_suffix= ;;
+  B0) stage=b0 run_suffix=_b0; export FLAT_REVISION_SDC=constraints/xbar_top/b0/limits.sdc ;;
+  *) echo "flat timing: no revision $REVISION"; exit 2 ;;
+esac
 case $corner in
   slow) code=SS ;;
   typical) code=TT ;;
@@ -16,16 +22,16 @@ esac
 # Sign-off's extraction of a level is taken where a whole run has left one that is newer than the
 # level's final netlist, else the flow's own.
 parasitics() {
-  extracted=$build/signoff/$1/parasitics/$code.spef
-  if [ "$extracted" -nt "$build/$1/final/$1.v" ]; then
+  extracted=$build/signoff/$1$run_suffix/parasitics/$code.spef
+  if [ "$extracted" -nt "$build/$1/$stage/$1.v" ]; then
     echo "$extracted"
   else
-    echo "$build/$1/final/$1.spef"
+    echo "$build/$1/$stage/$1.spef"
   fi
 }
 
 for level in xbar_top xbar_quadrant xbar_global; do
-  for file in "$build/$level/final/$level.v" "$(parasitics $level)"; do
+  for file in "$build/$level/$stage/$level.v" "$(parasitics $level)"; do
     if [ ! -f "$file" ]; then
       echo "flat $mode $corner: FAIL, no $file"
       exit 1
@@ -34,9 +40,9 @@ for level in xbar_top xbar_quadrant xbar_global; do
 done
 
 export FLAT_MODE=$mode FLAT_CORNER=$corner
-export FLAT_TOP_NETLIST=$build/xbar_top/final/xbar_top.v
-export FLAT_QUADRANT_NETLIST=$build/xbar_quadrant/final/xbar_quadrant.v
-export FLAT_GLOBAL_NETLIST=$build/xbar_global/final/xbar_global.v
+export FLAT_TOP_NETLIST=$build/xbar_top/$stage/xbar_top.v
+export FLAT_QUADRANT_NETLIST=$build/xbar_quadrant/$stage/xbar_quadrant.v
+export FLAT_GLOBAL_NETLIST=$build/xbar_global/$stage/xbar_global.v
 export FLAT_TOP_SPEF=$(parasitics xbar_top)
 export FLAT_QUADRANT_SPEF=$(parasitics xbar_quadrant)
 export FLAT_GLOBAL_SPEF=$(parasitics xbar_global)
@@ -44,6 +50,7 @@ export STA=${STA:-sta}
 echo "flat parasitics: $FLAT_TOP_SPEF $FLAT_QUADRANT_SPEF $FLAT_GLOBAL_SPEF"
 
 out=$build/xbar_top/flat
+[ "$stage" = final ] || out=$build/xbar_top/$stage/flat
 if [ -n "$case_script" ]; then
   name=$(basename "$case_script" .sh)
   mkdir -p "$out/cases"

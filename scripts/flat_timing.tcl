@@ -40,6 +40,9 @@ foreach {instance level} $partitions {
 set constraints_dir [expr {[info exists ::env(FLAT_CONSTRAINTS_DIR)] ? $::env(FLAT_CONSTRAINTS_DIR) : "constraints/xbar_top"}]
 set ::clock_tree_built 1
 read_sdc $constraints_dir/$mode.sdc
+if {[info exists ::env(FLAT_REVISION_SDC)]} {
+  read_sdc $::env(FLAT_REVISION_SDC)
+}
 set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
