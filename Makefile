@@ -14,6 +14,8 @@ ci:
 
 include flow/top.mk
 include tools/top.mk
+include flow/eco.mk
+include tools/eco.mk
 include flow/handoff.mk
 
 # Every level to GDS, its whole sign-off and the project's own checks

@@ -33,7 +33,7 @@ BACKEND_STAGES := cts groute route final
 PYTHON_EXE ?= python3
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl $(BACKEND_LIB),$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl flow/lib/eco.tcl $(BACKEND_LIB),$(wildcard flow/lib/*.tcl))
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
 layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1))
