@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Every level from its sources to GDS, the sign-off of each level, partitions first, and the
-# project's own checks. A level is signed off only when its run ends in SIGNOFF PASS.
+# Every level from its sources to GDS, the sign-off of each level, partitions first, the B0 ECO and
+# its sign-off, and the project's own checks. A level is signed off only when its run ends in
+# SIGNOFF PASS.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,8 +43,8 @@ step "partitions to GDS and their views" make -j2 final views
 # The top is laid out while the partitions are signed off, one whole sign-off at a time.
 (make top-final top-gds > build/signoff/top_layout.log 2>&1; echo $? > build/signoff/top_layout.status) &
 top_layout=$!
-step "sign-off of xbar_quadrant" signoff_level xbar_quadrant
-step "sign-off of xbar_global" signoff_level xbar_global
+step "sign-off of xbar_quadrant" signoff_level xbar_quadrant 8
+step "sign-off of xbar_global" signoff_level xbar_global 8
 wait "$top_layout"
 top_layout_result() {
   tail -5 build/signoff/top_layout.log
@@ -51,7 +52,16 @@ top_layout_result() {
 }
 step "top to GDS" top_layout_result
 step "sign-off of xbar_top" signoff_level xbar_top 8
+
+# Revision B0: the ECO on every level's routed A0 layout, its change budget and its sign-off runs
+step "B0 ECO on every level" make -j2 b0
+step "B0 change budget and its cases" make b0-check b0-check-cases
+step "sign-off of xbar_quadrant_b0" signoff_level xbar_quadrant_b0 8
+step "sign-off of xbar_global_b0" signoff_level xbar_global_b0 8
+step "sign-off of xbar_top_b0" signoff_level xbar_top_b0 8
+
 step "flat timing across the levels" make flat-timing
+step "B0 flat timing across the levels" env REVISION=B0 make flat-timing
 step "flat timing fails on its broken cases" make flat-timing-cases
 step "scan shift and four-state runs" make verify
 step "floorplan checks and their cases" make check-floorplan check-floorplan-cases check-top-floorplan-cases
