@@ -77,6 +77,7 @@ step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
 # Every level placed, the top on the partitions' views, and the top's own floorplan check
 step "placement of every level and the partition views" make place views
 step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
+step "B0 change budget check on its cases" make b0-check-cases
 finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
 
 # Constraints and taps of every level on its placed DEF, the three side by side
