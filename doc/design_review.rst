@@ -133,8 +133,8 @@ marked planned does not exist yet.
      - The layout constraints repair A0 to 10 ps of hold uncertainty and 70 ps of data transition, with the
        5 ps hold margin on top, while sign-off keeps A0's own limits. The specification gives B0 a change
        budget per level.
-     - the A0 layout flow (repair targets in each level's layout constraints) and the B0 sign-off
-       configuration (planned)
+     - the A0 layout flow (repair targets in each level's layout constraints), the B0 ECO with its change
+       budget check (``make b0-check``), and the B0 sign-off runs
    * - R17
      - ``clk_ctrl`` arrives 25 ps after ``clk_step`` at the pins. A ``STEP_LAST`` or loader crossing repaired to
        5 ps of hold slack against 6 ps of uncertainty fails by 14 ps, while sign-off, with both clocks from

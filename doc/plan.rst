@@ -635,7 +635,8 @@ Timing
 ======
 
 Setup is met at SS, 0.63 V, 100 C with OCV, and hold also at FF. Every clock in every mode has 30 ps setup
-and 6 ps hold uncertainty. Derates are 5% early and late on cells and nets, and 10% on the macros, whose
+and 6 ps hold uncertainty. Hold is repaired with the kit's HB delay cells, which give about twice the delay of a
+buffer for their area. Derates are 5% early and late on cells and nets, and 10% on the macros, whose
 timing view is typical only. Maximum transition is 100 ps on data and 60 ps on clocks. At most 32% of the cells
 of each level are SLVT, and LVT is unrestricted.
 
@@ -782,4 +783,13 @@ resize or a buffer in B0, which alone is more than its change budget.
      - 360
 
 The budget is recounted from the A0 database that B0 starts from. Hold buffers are also held under 10% of each
-level's cell area.
+level's logic cell area, fill and taps left out.
+
+The ECO is a script on each level's routed A0 database. It reads the layout with its extracted wires and the
+layout constraints, which already hold B0's hold uncertainty and a transition limit below B0's, and repairs
+transition, and hold with 6 ps of margin, at the ends that miss them. Setup is repaired only where it fails. New
+and resized cells are legalized while every other cell stays locked, and only the nets of changed cells are
+routed again, so the floorplan, macros, pins and clock trees stay as they are. The quadrant is repaired once as a
+block, and its B0 layout serves all four placements. The top's ECO times each partition by its B0 views, and the
+B0 flat timing checks every copy. B0 changes no RTL and no test, so the bench and the equivalence checks of A0
+hold for it unchanged.
