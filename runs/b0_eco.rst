@@ -79,7 +79,7 @@ reading a few ps worse in flat timing than alone.
 ========================  ================  ================  ================
 B0 ECO, commit ec3b4cc    xbar_quadrant     xbar_global       xbar_top
 ========================  ================  ================  ================
-cells changed             1 resized         1 added           none
+cells changed             1 added (hold)    1 resized (slew)  none
 share of logic cells      0.00%             0.00%             0.00%
 hold at FF, 10 ps         +6.2 ps           +6.9 ps           +7.6 ps
 setup at SS               +190.8 ps         +142.4 ps         +39.2 ps

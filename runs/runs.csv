@@ -27,3 +27,19 @@ xbar_quadrant,whole sign-off run (PASS),sign-off,+196.5,0,+6.3,0,0,11298,signoff
 xbar_global,"whole sign-off run (FAIL: mutants)",sign-off,+156.5,0,+7.0,0,0,11786,signoff_partitions.rst
 xbar_global,whole sign-off run (PASS),sign-off,+156.5,0,+7.0,0,0,11786,signoff_partitions.rst
 xbar_top,"second whole sign-off run, partitions passing",sign-off (PASS),+79.1,0,+8.6,0,0,1648,xbar_top_route.rst
+xbar_quadrant,"B0 repair targets and clock pin skew (f451978), whole sign-off (FAIL: record)",sign-off,+191.1,0,+8.6,0,0,11603,b0_eco.rst
+xbar_top,"B0 repair targets and clock pin skew (f451978), flow, hold buffers 14.2% of logic area",final,+77.6,0,+1.8 at 10 ps,0,0,1951,b0_eco.rst
+xbar_quadrant,"hold repair with delay cells (ba6d48e), flow",final,+193.0,0,+6.3 at 10 ps,0,0,11583,b0_eco.rst
+xbar_global,"hold repair with delay cells (ba6d48e), flow",final,+144.6,0,+6.9 at 10 ps,0,0,12227,b0_eco.rst
+xbar_top,"hold repair with delay cells (ba6d48e), flow, hold cells 9.0% of logic area",final,+38.4,0,+7.6 at 10 ps,0,0,1864,b0_eco.rst
+xbar_quadrant,"B0 ECO with a whole setup repair, 3,391 cells changed",B0 ECO,+196.7,0,+3.8 at 10 ps,0,0,11490,b0_eco.rst
+xbar_global,"B0 ECO with a whole setup repair, 5,618 cells changed",B0 ECO,+156.5,0,+3.0 at 10 ps,0,0,12019,b0_eco.rst
+xbar_quadrant,"B0 ECO, 6 ps margin at missed ends only, 1 cell changed (ec3b4cc)",B0 ECO,+190.8,0,+6.2 at 10 ps,0,0,11583,b0_eco.rst
+xbar_global,"B0 ECO, 6 ps margin at missed ends only, 1 cell changed (ec3b4cc)",B0 ECO,+142.4,0,+6.9 at 10 ps,0,0,12227,b0_eco.rst
+xbar_top,"B0 ECO, nothing to repair (ec3b4cc)",B0 ECO,+39.2,0,+7.6 at 10 ps,0,0,1864,b0_eco.rst
+xbar_quadrant,"make signoff, clean checkout (af1a920)",sign-off (PASS),+190.6,0,+10.6,0,0,11583,signoff_af1a920.rst
+xbar_global,"make signoff, clean checkout (af1a920)",sign-off (PASS),+141.1,0,+10.5,0,0,12227,signoff_af1a920.rst
+xbar_top,"make signoff, clean checkout (af1a920)",sign-off (PASS),+40.8,0,+10.9,0,0,1864,signoff_af1a920.rst
+xbar_quadrant,"make signoff, clean checkout (af1a920), B0",sign-off (PASS),+190.6,0,+6.8 at 10 ps,0,0,11583,signoff_af1a920.rst
+xbar_global,"make signoff, clean checkout (af1a920), B0",sign-off (PASS),+141.1,0,+6.5 at 10 ps,0,0,12227,signoff_af1a920.rst
+xbar_top,"make signoff, clean checkout (af1a920), B0",sign-off (PASS),+40.8,0,+6.9 at 10 ps,0,0,1864,signoff_af1a920.rst

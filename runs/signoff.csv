@@ -70,7 +70,7 @@ xbar_top,exceptions,9
 xbar_top,hold_slack_ns,0.010889
 xbar_top,max_delays_ns,3
 xbar_top,period_ns,1
-xbar_top,power_mw,12.084
+xbar_top,power_mw,182.378
 xbar_top,setup_slack_ns,0.040759
 xbar_top,synth_cells,3933
 xbar_top,timed_endpoints,14045
@@ -86,7 +86,7 @@ xbar_top_b0,exceptions,9
 xbar_top_b0,hold_slack_ns,0.006889
 xbar_top_b0,max_delays_ns,3
 xbar_top_b0,period_ns,1
-xbar_top_b0,power_mw,12.084
+xbar_top_b0,power_mw,182.378
 xbar_top_b0,setup_slack_ns,0.040759
 xbar_top_b0,synth_cells,3933
 xbar_top_b0,timed_endpoints,14045

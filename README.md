@@ -16,32 +16,36 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Every level of revision A0 passes its whole sign-off: the runs of `xbar_quadrant`, `xbar_global` and
-`xbar_top` each end in SIGNOFF PASS (runs/signoff_partitions.rst, runs/xbar_top_route.rst), and
-`signoff/pending` is empty. A0 is **not yet signed off as a whole**, because that takes one `make signoff` run
-from a clean checkout, with the project's own scripts, and that run has not been made; the passing runs
-come from the stage-by-stage build. The B0 ECO is not started. Figures that involve the schedule macro rest
-on its typical-only timing view and are estimates.
+Both revisions are signed off. One `make signoff` run from a clean checkout of commit af1a920 built every
+level to GDS, ran the B0 ECO, and ended in SIGNOFF PASS for all six sign-off configurations (`xbar_quadrant`,
+`xbar_global` and `xbar_top`, and their `_b0` twins), with flat timing of both revisions and every check of
+the project's own passing (runs/signoff_af1a920.rst). `signoff/pending` is empty. A0 is built to B0's hold
+and transition targets with a margin, so the B0 ECO changed one cell in each partition and none at the top
+(runs/b0_eco.rst). Figures that involve the schedule macro rest on its typical-only timing view and are
+estimates. All figures below come from that run unless the source says otherwise.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Step clock, setup at SS with 5% OCV and 30 ps uncertainty | slack >= 0 | quadrant +196.5 ps, global +156.5 ps, top +79.1 ps (sign-off); flat +83.4 ps | runs/signoff_partitions.rst, runs/xbar_top_route.rst, commit 3307f67 |
-| Hold at FF, 6 ps uncertainty | slack >= 0 | quadrant +6.3 ps, global +7.0 ps, top +8.6 ps (sign-off); flat +6.7 ps | same |
-| Control clock 500 MHz, synchronous | slack >= 0 | in the top's figures above; clk_ctrl within 22 ps of the step registers' mean latency | runs/xbar_top_route.rst, commit c68dd13 |
-| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | bench, commit 33bf5aa |
-| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | bench, commit 33bf5aa |
-| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | in the constraints; met in the top's flow and in flat timing | constraints/, runs/xbar_top_route.rst |
-| SLVT share | <= 32% per level | quadrant 0.4%, global 3.0%, top 3.6% (placement) | `make count-vt`, commit 8847cc3 |
-| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (48.8% and 47.3% routed) | runs/placement.rst, runs/signoff_partitions.rst |
-| Channels between partitions | <= 12 um | 7.72 to 9.72 um | doc/plan.rst (Floorplan), commit c68dd13 |
-| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | commit c68dd13 |
-| Routing layers | partitions M1-M6, top M1-M7 | partitions held to M6 by their sign-off routing check; the top routes on M2-M7 in its flow | runs/signoff_partitions.rst, flow/xbar_top/setup.tcl |
-| Static IR drop | 2% per rail, 1% a level | quadrant 0.67%, global 0.78%, top 0.57% (sign-off) | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
-| Max transition | 100 ps data, 60 ps clock | met at every level's sign-off (electrical, clocks) | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
-| DRC, router violations | none | 0 and 0 on both partitions and the top | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
-| Cells | 19,000 / 23,000 / 9,000 planned | 19,576 / 23,109 routed, 12,776 at the top | runs/signoff_partitions.rst, runs/xbar_top_route.rst |
-| Mutants, coverage | sign-off bars, 90% | top 30/30 and 20/20; quadrant and global 93.3%; lines 100%, branches 99.2% at the top | runs/signoff_partitions.rst, commit 33bf5aa |
-| B0 ECO (hold 10 ps, transition 75 ps) | sign-off | not started | - |
+| Target | Limit | A0 | B0 | Source |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +190.6 ps, global +141.1 ps, top +40.8 ps; flat +41.9 ps | the same; flat +41.9 ps | runs/signoff_af1a920.rst |
+| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +10.6, +10.5, +10.9 ps; flat +10.5 ps | +6.8, +6.5, +6.9 ps; flat +6.5 ps | same |
+| Data transition | 100 ps (A0), 75 ps (B0) | worst 60.3, 70.8, 57.2 ps | worst 60.3, 62.6, 57.2 ps | same |
+| Clock transition, skew | 60 ps; port registers within 50 ps | slew 32.6 / 35.4 / 33.0 ps; port skew 7.3 / 9.4 / 10.6 ps | the same | same |
+| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | doc/interface.rst, runs/signoff_af1a920.rst |
+| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | the same RTL | bench in every sign-off run |
+| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | the same RTL | bench |
+| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | constraints/, runs/signoff_af1a920.rst |
+| Static IR drop | 1% a level | 0.53%, 0.90%, 0.54% | the same | same |
+| DRC, router violations | none | 0 and 0 at every level | the same | same |
+| SLVT share | <= 32% per level | 2.2%, 3.7%, 7.8% (placed) | the same | `make count-vt` in the same run |
+| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 49.0% routed) | the same | runs/placement.rst, runs/signoff_af1a920.rst |
+| Channels between partitions | <= 12 um | 7.72 to 9.72 um | the same | doc/plan.rst (Floorplan) |
+| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | the same | doc/plan.rst (Floorplan) |
+| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | runs/signoff_af1a920.rst |
+| Cells | 19,000 / 23,000 / 9,000 planned | 21,507 / 26,889 / 15,004 placed (taps included) | 21,508 / 26,889 / 15,004 | same |
+| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | `make b0-check`, runs/b0_eco.rst |
+| Hold cells | < 10% of the logic cell area | 2.3%, 3.6%, 9.0% | the same | `make b0-check` |
+| Power (workload, TT) | recorded | 33.9 / 34.5 mW, top 182.4 mW with the partitions | the same | runs/signoff_af1a920.rst |
+| Mutants, coverage | sign-off bars, 90% | partitions 96.7% (95% control), top 100%; lines 100%, branches 100% / 100% / 99.2% | the same RTL and bench | same |
 
 ## RTL freeze
 
@@ -63,14 +67,17 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make early` | the early sign-off of every level on its placed DEF |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
 | `make verify` | scan shift through every chain and the four-state runs |
-| `make signoff` | every level to GDS, each level's whole sign-off, flat timing and the project's own checks |
-| `make handoff` | the hand-off files of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), see [doc/integration.rst](doc/integration.rst) |
+| `make b0`, `make b0-check` | the B0 ECO on every level's routed A0 layout, and its change budget |
+| `make signoff` | every level to GDS, each level's whole sign-off, the B0 ECO and its sign-off, flat timing of both revisions and the project's own checks |
+| `make handoff` | the hand-off files of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), `REVISION=B0` for B0's; see [doc/integration.rst](doc/integration.rst) |
 | `make ci` | the landing checks; this is the test command that CI runs |
 
 ## Open
 
-- `make signoff` rebuilds every level to GDS and runs each level's sign-off and the project's own checks;
-  it has not yet been run whole from a clean checkout.
-- Three mutant survivors in the partitions, within the bars, still want tests (runs/signoff_partitions.rst).
-- The B0 ECO (10 ps hold uncertainty, 75 ps data transition) is not started.
 - `scan_en` is timed at the run clock in the flow constraints, which the partition views carry to the top.
+  Every sign-off mode holds it constant.
+- The top's B0 layout is A0's, which the sign-off `frozen` check refuses as a start; the top's B0
+  configuration therefore holds A0's routed netlist, and the budget check shows the two DEFs to be one file.
+- Two mutants survive in each partition, and both are equivalent for resets of the specified length
+  (runs/signoff_af1a920.rst).
+- One branch of rtl/schedule_loader.sv (line 105) cannot be reached, so the top's branch coverage is 99.2%.
