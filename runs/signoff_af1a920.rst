@@ -25,6 +25,35 @@ one of the project's own checks passed::
     --- SLVT share: passed in 1 s
     16 passed, 0 failed
 
+The last line of each run's report::
+
+    SIGNOFF PASS xbar_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS xbar_global: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS xbar_quadrant_b0: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS xbar_global_b0: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS xbar_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and the checks of the top's B0 run, in the order they ended::
+
+    PASS  frozen       4 of 4 items passed, 46 s
+    PASS  electrical   19 of 19 items passed, 98 s
+    PASS  slack        54 of 54 items passed, 99 s
+    PASS  crossings    6 of 6 items passed, 102 s
+    PASS  rtl          6 of 6 items passed, 300 s
+    PASS  clocks       24 of 24 items passed, 330 s
+    PASS  gatesim      20 of 20 items passed, 350 s
+    PASS  power        4 of 4 items passed, 489 s
+    PASS  ir           2 of 2 items passed, 553 s
+    PASS  lvs          7 of 7 items passed, 619 s
+    PASS  mutants      2 of 2 items passed, 772 s
+    PASS  drc          3 of 3 items passed, 1450 s
+    PASS  levels       2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+
+with lock, size, structure, design, equiv, placement, parasitics, corners, grid, bench, exceptions,
+constrained, sdc, macros, coverage, routing and goals passing as well.
+
 The partitions' runs compared their figures with ``runs/signoff.csv`` (the record check). The top's two runs
 wrote theirs instead (``--record``), because the top's power counts each partition's power from the whole
 partition run of the same ``make signoff``. Only the top's power changed, from 12.1 mW (written by a run
