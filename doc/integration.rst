@@ -54,7 +54,9 @@ Resets and modes
 ``rst_step_n`` and ``rst_ctrl_n`` are asynchronous inputs that the block synchronizes to its own clocks. They
 must stay low for at least 8 ``clk_step`` cycles and 4 ``clk_ctrl`` cycles. ``load_mode`` selects the load mode and ``scan_en`` the shift mode.
 Both are static in the functional modes: ``scan_en`` is held low outside scan tests, and ``load_mode`` changes
-only while the exchange is halted, as the interface specification describes. The trace bus passes through the
+only while the exchange is halted, as the interface specification describes. In scan tests ``scan_en`` may
+change between shift and capture at the 10 ns shift clock, with the port budget of the interface
+specification; the block's shift mode times it so, and the timing views carry its setup and hold arcs. The trace bus passes through the
 block with a latency of exactly 2 ``clk_step`` cycles in every mode and through both resets.
 
 Port budgets

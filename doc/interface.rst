@@ -233,7 +233,8 @@ Top ports
 
 The AXI4-Lite budgets are of the 2000 ps ``clk_ctrl`` period. ``load_mode`` is held constant by case analysis
 in the run and load modes, and elsewhere it is timed like the other step control inputs. The scan budgets hold
-in every mode. Scan bits 10q+9..10q belong to ``u_quadrant0`` to ``u_quadrant3`` (q = 0 to 3), bits 49..40 to
+in every mode. ``scan_en`` is held low in the run and load modes and is timed with its budget in the shift
+mode, at the 10 ns shift clock. Scan bits 10q+9..10q belong to ``u_quadrant0`` to ``u_quadrant3`` (q = 0 to 3), bits 49..40 to
 ``u_global``, and bits 57..50 to the top's own chains (50 to 56 on ``clk_step``, 57 on ``clk_ctrl``).
 
 Cluster map

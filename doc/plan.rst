@@ -319,13 +319,23 @@ Modes
      - ``load_mode`` = 1, ``scan_en`` = 0
      - the loader writes the macros, ``step_run`` is forced off so the datapath is halted
    * - shift
-     - ``scan_en`` = 1
-     - scan chains at 100 MHz on both clocks, macros never written
+     - ``scan_en`` free
+     - scan chains at 100 MHz on both clocks, and the change of ``scan_en`` between shift (1) and capture (0);
+       macros never written while ``scan_en`` is high
 
 ``load_mode`` is a static input from the configuration controller of the chip. It is changed only while the
 exchange is halted and no schedule write is pending. The same three names are the constraint modes of every
-level, set by case analysis on ``load_mode`` and ``scan_en``. The partitions have no ``load_mode`` port, so
-their run and load modes carry the same constraints.
+level. The run and load modes set ``load_mode`` and ``scan_en`` by case analysis. The shift mode leaves
+``scan_en`` free with its port budget, so that its buffer tree into every scan flop, clock gate test enable and
+macro write gate is timed at the shift clock, from shift to capture and back, and its transition is judged.
+The partitions have no ``load_mode`` port, so their run and load modes carry the same constraints.
+
+The layout times the run mode and the shift mode together in every stage, with the same repair targets, as
+sign-off times them one at a time: the run mode by the layout constraints (at the top ``load_mode`` free, so
+that they cover run and load), and the shift mode by the shift clock with ``scan_en`` free. Every repair then
+works on both, so ``scan_en``'s tree is built and repaired at the shift clock and the shift paths get their hold
+repair, with no exception on ``scan_en`` anywhere. The partitions' timing views carry ``scan_en``'s setup and
+hold arcs against ``clk_step``, which hold no period, so the top's shift mode times them at 10 ns.
 
 Clocks
 ======
@@ -712,6 +722,7 @@ choice because its ports are step-synchronous.
 
 The external driver is ``BUFx2_ASAP7_75t_L`` and the external load is 4 fF on every port. ``load_mode`` is
 static and held by case analysis in the run and load modes, so its budget only matters where it is left free.
+``scan_en`` is held low in the run and load modes and keeps its budget in the shift mode, where it is free.
 The scan ports get a short budget of 300 ps, which leaves the top time for the long wires from the north edge
 of the middle column to the partitions.
 

@@ -22,7 +22,8 @@ BLACKBOXES_xbar_quadrant :=
 BLACKBOXES_xbar_global :=
 BLACKBOXES_xbar_top := xbar_quadrant xbar_global
 
-# Constraints of synthesis and layout, with scan_en free
+# Constraints of synthesis and of the layout's run mode, with scan_en low; the layout's shift mode reads
+# flow_shift.sdc beside them
 SDC_xbar_quadrant ?= constraints/xbar_quadrant/flow.sdc
 SDC_xbar_global ?= constraints/xbar_global/flow.sdc
 SDC_xbar_top ?= constraints/xbar_top/flow.sdc
@@ -36,7 +37,8 @@ KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl flow/lib/eco.tcl $(BACKEND_LIB),$(wildcard flow/lib/*.tcl))
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
-layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1))
+layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1)) \
+  SHIFT_SDC_FILE=constraints/$(1)/flow_shift.sdc
 
 # Partition views for the top: an abstract, the GDS and a timing model for each corner, from the
 # final layout

@@ -1,17 +1,15 @@
-# Synthesis and layout: the run-mode clock with scan_en free
+# Synthesis and layout, run mode: the run-mode clock with scan_en low
 
-# scan_en gets no case analysis here, so that one set of constraints covers run and shift paths alike. Shift
-# paths then get hold repair, and the clock gates' test enables are timed.
+# scan_en is low, as in every mode but shift. The layout times shift as a mode of its own (flow_shift.sdc),
+# with scan_en free at the shift clock, in the same sessions.
 set step_period 1000
 set here [file dirname [info script]]
 source [file join $here clocks.sdc]
 source [file join $here drivers.sdc]
-source [file join $here ports.sdc]
 
-# Repair targets of the layout
-# Revision A0 is built to the B0 ECO's limits with a margin, so that the ECO can meet them within its change
-# budget with the floorplan and clock trees frozen (specification, Revisions): 10 ps of hold uncertainty,
-# against A0's 6, and 70 ps of data transition, against A0's 100 and B0's 75. Sign-off judges A0 by
-# clocks.sdc alone, in the mode constraints.
-set_clock_uncertainty -hold 10 [all_clocks]
-set_max_transition 70 [current_design]
+# Mode select
+# scan_en is low outside shift, so scan flops take their D inputs and clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $here ports.sdc]
+source [file join $here targets.sdc]

@@ -40,7 +40,7 @@ set_input_delay {*}$step_reference -min 0 $load_inputs
 set_input_delay {*}$step_reference -max 600 $load_inputs
 
 # Scan
-# scan_en is held by case analysis in every mode and is timed only in the flow, where it is left free.
+# scan_en is held low in the run and load modes, and is timed with this budget in the shift mode.
 set_input_delay {*}$step_reference -min 0 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$step_reference -max 600 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$step_reference -min 0 [get_ports scan_out*]

@@ -51,7 +51,7 @@ set_output_delay {*}$control_reference -max 900 $axi_outputs
 # The scan pins are placed on the north edge of the middle column, up to about 300 um of top wiring from a
 # partition's scan pins. 300 ps here and about 200 ps of repeated wire fit the partitions' 600. Run and load
 # keep these budgets, because the scan flops keep their checks there although nothing uses the pins at speed.
-# scan_en is held by case analysis in every mode, so only the flow, which leaves it free, times it.
+# scan_en is held low in the run and load modes, and is timed with this budget in the shift mode.
 set step_scan_inputs [get_ports scan_en]
 set step_scan_outputs {}
 for {set chain 0} {$chain < 57} {incr chain} {

@@ -7,7 +7,7 @@ source [file join $here clocks.sdc]
 source [file join $here drivers.sdc]
 
 # Mode select
-# scan_en is high while shifting, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free: its change between shift and capture is timed at this clock with its port budget, into
+# every scan flop, clock gate test enable and partition scan_en pin, and its transition is judged.
 
 source [file join $here ports.sdc]

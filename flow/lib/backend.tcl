@@ -8,27 +8,25 @@ proc open_corner_stage {stage corners} {
   global design build_dir kit_dir
   read_db $build_dir/$stage/$design.odb
   read_corner_views $corners
+  define_layout_modes
   set_wire_values
   set_extraction_rules_file $kit_dir/rcx_patterns.rules
 }
 
-# scan_en is held by case analysis in every mode that sign-off times, and is left free in the flow's
-# constraints only so that shift paths get hold repair. Its own setup at the run clock is therefore
-# dropped here: once the tree is built it would ask the test enables of the early clock gates for
-# paths that never switch at speed.
+# Constraints of both layout modes, on a built tree or not
 proc read_stage_constraints {tree_built} {
   set ::clock_tree_built $tree_built
-  read_constraints $::env(SDC_FILE)
-  if {$tree_built} {
-    set_propagated_clock [all_clocks]
-  }
-  set_false_path -setup -from [get_ports scan_en]
+  read_layout_modes
 }
 
 # Extra hold at the macro inputs
-# This holds in the flow only, as uncertainty at the macros' clock pins on top of the constraints'.
+# This holds in the flow only, as uncertainty at the macros' clock pins on top of the constraints', in
+# both layout modes.
 proc set_macro_hold_margin {master uncertainty margin} {
-  set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [macro_clock_pins $master clk]
+  foreach mode {shift run} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [macro_clock_pins $master clk]
+  }
 }
 
 # Macro clock pins
@@ -192,6 +190,41 @@ proc hang_macro_gates {detached lead corner reach buffer} {
     puts "clock: $count macro clock gates on a branch of $best"
   }
   puts "clock: macro clock pins aimed at [format %.1f $target] ps, [format %.1f $lead] ps ahead of the registers"
+  remove_empty_clock_buffers
+}
+
+# Tree buffers left driving nothing
+# The tree builder gives each macro clock gate a leaf near its macro, so that the tree reaches the
+# macro row with nets to hang the gates on. Once hang_macro_gates has moved the gates to their
+# branch, a leaf that drove only gates drives nothing, and goes, with its output net. A buffer that
+# is left driving nothing by that goes too.
+proc remove_empty_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set empty {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend empty $inst
+      }
+    }
+    if {[llength $empty] == 0} {
+      break
+    }
+    foreach inst $empty {
+      set net [[$inst findITerm Y] getNet]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "clock: [llength $removed] tree buffers that drove nothing removed: [join $removed {, }]"
 }
 
 # Clock gate that drives a macro's clock net, through the macro's clock buffer if there is one
@@ -290,6 +323,7 @@ proc report_corner_timing {stage corners} {
     puts $summary "clock_macro_max_ps_$corner [format %.1f $high]"
   }
   puts $summary "cell_area_um2 [format %.1f [design_cell_area]]"
+  report_shift_mode $summary $dir $corners
   close $summary
 
   foreach corner $corners {

@@ -37,22 +37,34 @@ proc read_corner_libraries {corner {scene ""}} {
   global kit_dir kit_macro kit_corner_codes
   set lib_dir $kit_dir/lib/NLDM
   set code [dict get $kit_corner_codes $corner]
-  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  set files {}
   foreach vt {LVT SLVT} {
-    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-    read_liberty {*}$options $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
-    read_liberty {*}$options $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty {*}$options $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty {*}$options $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
   }
-  read_liberty {*}$options $lib_dir/$kit_macro.lib
+  lappend files $lib_dir/$kit_macro.lib
+  foreach file $files {
+    read_corner_library $corner $file $scene
+  }
+}
+
+# One library of a corner, kept in the corner's list for the scenes of further modes
+proc read_corner_library {corner file {scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$options $file
+  lappend ::corner_libraries($corner) $file
 }
 
 # Slow corner only: placement times setup. The macro has a typical view alone, which the
 # constraints derate.
 proc read_timing_views {} {
   global kit_dont_use
-  read_corner_libraries slow
+  define_corners slow
+  set ::loaded_corners slow
+  read_corner_libraries slow slow
   set_dont_use [get_lib_cells $kit_dont_use]
 }
 
@@ -60,6 +72,7 @@ proc read_timing_views {} {
 proc read_corner_views {corners} {
   global kit_dont_use
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     read_corner_libraries $corner $corner
   }

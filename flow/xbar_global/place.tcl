@@ -12,18 +12,20 @@ global_placement -timing_driven -incremental -density $place_density
 
 # Port buffers
 # Every port that switches gets a buffer of its own beside its pin, so that no pin meets logic
-# directly. The clock port is left to the tree.
+# directly. The clock port is left to the tree. The ports are buffered in the shift mode, where
+# scan_en is free: the run mode holds it low, and a port under case analysis would get no buffer.
+set_mode shift
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_mode run
 
 # Electrical repair
-# This also builds the scan enable's buffer tree, since scan_en is free in these constraints.
+# This also builds the scan enable's buffer tree, which the shift mode times.
 estimate_parasitics -placement
 repair_design
 
 # Setup repair
-# scan_en reaches over 2,000 scan flops, six macro write gates and the clock gates' test enables,
-# all timed at the run clock in these constraints. The tree that placement builds for it can run
-# past the macros' write enables, and this step mends such ends.
+# Both modes: the run mode's paths at the run clock, and in the shift mode scan_en into over 2,000
+# scan flops, six macro write gates and the clock gates' test enables at the shift clock.
 repair_timing -setup
 
 # Legal placement

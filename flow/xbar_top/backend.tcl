@@ -10,24 +10,18 @@ proc open_top_corner_stage {stage corners} {
   read_corner_views $corners
   foreach corner $corners {
     foreach level $partition_levels {
-      read_liberty -corner $corner $views_root/$level/views/${level}_$corner.lib
+      read_corner_library $corner $views_root/$level/views/${level}_$corner.lib $corner
     }
   }
+  define_layout_modes
   set_wire_values
   set_extraction_rules_file $kit_dir/rcx_patterns.rules
 }
 
-# scan_en is held by case analysis in every mode that sign-off times, and is left free in the flow's
-# constraints only so that shift paths get hold repair. Its setup at the run clock is dropped once
-# the tree is built, since it would ask the test enables of the RETIME clock gates for paths that
-# never switch at speed.
+# Constraints of both layout modes, on built trees or not
 proc read_top_constraints {tree_built} {
   set ::clock_tree_built $tree_built
-  read_constraints $::env(SDC_FILE)
-  if {$tree_built} {
-    set_propagated_clock [all_clocks]
-  }
-  set_false_path -setup -from [get_ports scan_en]
+  read_layout_modes
 }
 
 # Early and late arrival of a clock's rising edge at a pin, in ps
@@ -164,6 +158,7 @@ proc report_top_corner_timing {stage corners} {
     }
   }
   puts $summary "cell_area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
+  report_shift_mode $summary $dir $corners
   close $summary
 
   foreach corner $corners {

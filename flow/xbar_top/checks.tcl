@@ -76,42 +76,26 @@ proc check_port_buffers {clock_ports} {
 
 # Setup timing of the top at the slow corner
 # As in the partitions, with the derates and uncertainty of the constraints, and the partitions
-# timed by their slow views. scan_en is free in these constraints and timed at the run clock, though
-# it is static in every mode, so the figures are also given without the paths that it starts. The
-# start points are taken from every path group, the reset synchronizers' own among them.
+# timed by their slow views: the run mode's figures with its count of failing ends, then the shift
+# mode's, with scan_en's worst paths.
 proc report_top_timing {stage} {
   global build_dir
   set dir $build_dir/$stage
   file mkdir $dir
-  set starts [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells {u_quadrant* u_global}] -filter "name == clk_step"] \
-    [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]]
-  set worst INF
-  foreach path [find_timing_paths -from $starts -path_delay max -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "INF" || $slack < $worst} {
-      set worst $slack
-    }
-  }
   set failing 0
-  set negative 0.0
-  foreach path [find_timing_paths -from $starts -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     incr failing
-    set negative [expr {$negative + [get_property $path slack]}]
   }
 
   set summary [open $dir/timing.rpt w]
   puts $summary "setup_wns_ps [format %.1f [worst_slack -max]]"
   puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
-  puts $summary "setup_wns_without_scan_enable_ps [format %.1f $worst]"
-  puts $summary "setup_tns_without_scan_enable_ps [format %.1f $negative]"
-  puts $summary "failing_endpoints_without_scan_enable $failing"
+  puts $summary "failing_endpoints $failing"
   puts $summary "cell_area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
+  report_shift_mode $summary $dir $::loaded_corners
   close $summary
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $dir/setup_paths.rpt
   report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $dir/setup_ends.rpt
-  report_checks -from $starts -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
-    -digits 1 > $dir/setup_paths_without_scan_enable.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
   report_design_area
   report_worst_slack -max -digits 1

@@ -15,9 +15,10 @@ read_db $build_dir/final/$design.odb
 read_corner_views $timing_corners
 foreach corner $timing_corners {
   foreach level $partition_levels {
-    read_liberty -corner $corner $views_root/$level/b0/views/${level}_$corner.lib
+    read_corner_library $corner $views_root/$level/b0/views/${level}_$corner.lib $corner
   }
 }
+define_layout_modes
 set_wire_values
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 file mkdir $build_dir/b0

@@ -13,7 +13,7 @@ read_timing_views
 read_partition_timing
 read_verilog $::env(NETLIST)
 link_design $design
-read_constraints $::env(SDC_FILE)
+read_layout_modes
 set_wire_values
 
 # Outline
@@ -191,8 +191,12 @@ if {[llength $unplaced] > 0} {
 }
 
 # Scan flops, then port buffers, which then also drive every SE pin from the scan_en buffer
+# The ports are buffered in the shift mode, where scan_en is free: the run mode holds it low, and a
+# port under case analysis would get no buffer.
 swap_top_scan_flops scan_en $sync_flops
+set_mode shift
 buffer_ports -buffer_cell $port_buffer
+set_mode run
 
 # The port buffers and the nets between them and the pins are kept as they are. Repair would
 # otherwise replace a buffer by a chain of its own or hang other loads on a port's net. The ports

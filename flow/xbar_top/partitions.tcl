@@ -11,7 +11,7 @@ proc read_partition_abstracts {} {
 proc read_partition_timing {} {
   global partition_levels views_root
   foreach level $partition_levels {
-    read_liberty $views_root/$level/views/${level}_slow.lib
+    read_corner_library slow $views_root/$level/views/${level}_slow.lib
   }
 }
 
@@ -20,7 +20,7 @@ proc open_top_stage {stage} {
   read_db $build_dir/$stage/$design.odb
   read_timing_views
   read_partition_timing
-  read_constraints $::env(SDC_FILE)
+  read_layout_modes
   set_wire_values
 }
 

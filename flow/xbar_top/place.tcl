@@ -13,7 +13,7 @@ open_top_stage scan
 global_placement -timing_driven -incremental -density $place_density
 
 # Electrical repair
-# This also builds the scan enable's buffer tree, since scan_en is free in these constraints.
+# This also builds the scan enable's buffer tree, which the shift mode times.
 estimate_parasitics -placement
 repair_design
 
