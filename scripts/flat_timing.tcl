@@ -64,6 +64,9 @@ foreach line [split $annotation "\n"] {
   }
 }
 
+# A tree buffer that drives nothing is a fault of the clock flow, in any level
+set unloaded_clock [lsearch -all -inline -glob $unloaded *clkbuf_*]
+
 # Slack and the worst paths
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
@@ -75,14 +78,15 @@ puts $stream [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 puts $stream [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 puts $stream "loaded nets without parasitics: $unannotated"
 puts $stream "drivers without a load: [llength $unloaded] ([join $unloaded {, }])"
+puts $stream "clock tree buffers without a load: [llength $unloaded_clock]"
 puts $stream $annotation
 close $stream
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 
-puts [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d nets without parasitics" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated]
-if {$setup_wns < 0 || $hold_wns < 0 || $unannotated > 0} {
+puts [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d nets without parasitics, %d clock tree buffers without a load" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated [llength $unloaded_clock]]
+if {$setup_wns < 0 || $hold_wns < 0 || $unannotated > 0 || [llength $unloaded_clock] > 0} {
   puts "flat $mode $corner: FAIL"
   exit 1
 }

@@ -68,6 +68,9 @@ step "sign-off of xbar_top_b0" signoff_level xbar_top_b0 8 record
 step "flat timing across the levels" make flat-timing
 step "B0 flat timing across the levels" env REVISION=B0 make flat-timing
 step "flat timing fails on its broken cases" make flat-timing-cases
+step "scan_en in the shift mode at every level" make -j3 scan-enable
+step "B0 scan_en in the shift mode at every level" env REVISION=B0 make -j3 scan-enable
+step "the scan_en report fails on its broken cases" make scan-enable-cases
 step "scan shift and four-state runs" make verify
 step "floorplan checks and their cases" make check-floorplan check-floorplan-cases check-top-floorplan-cases
 step "SLVT share" make count-vt count-vt-case
