@@ -1,5 +1,6 @@
 # Hand-off files of a revision, for chip integration
-# Each level gets its GDS, abstract, timing models, routed netlist, parasitics and constraints by mode.
+# Each level gets its GDS, abstract, timing models, routed netlist, parasitics and constraints by mode;
+# the layout's own constraints (flow, flow_shift, targets, views) stay behind.
 # REVISION=B0 takes the ECO's layouts and views, and the B0 limits among the constraints.
 
 REVISION ?= A0
@@ -20,7 +21,7 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(BUILD)/xbar
 	  cp $(BUILD)/$$level/$(handoff_views)/$$level.lef $(BUILD)/$$level/$(handoff_views)/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  cp $(BUILD)/$$level/$(handoff_stage)/$$level.v $(BUILD)/$$level/$(handoff_stage)/$$level.spef $(HANDOFF)/$$level/ && \
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ && \
-	  rm -f $(HANDOFF)/$$level/constraints/flow.sdc $(HANDOFF)/$$level/constraints/views.sdc || exit 1; \
+	  rm -f $(addprefix $(HANDOFF)/$$level/constraints/,flow.sdc flow_shift.sdc targets.sdc views.sdc) || exit 1; \
 	  if [ $(REVISION) = B0 ]; then cp -r constraints/$$level/b0 $(HANDOFF)/$$level/constraints/ || exit 1; fi; \
 	done
 	cp $(BUILD)/xbar_top/$(handoff_stage)/xbar_top.gds $(HANDOFF)/xbar_top/

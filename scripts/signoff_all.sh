@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every level from its sources to GDS, the sign-off of each level, partitions first, the B0 ECO and
-# its sign-off, and the project's own checks. A level is signed off only when its run ends in
-# SIGNOFF PASS.
+# its sign-off, the project's own checks and the hand-off files of both revisions. A level is signed
+# off only when its run ends in SIGNOFF PASS.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -74,6 +74,8 @@ step "the scan_en report fails on its broken cases" make scan-enable-cases
 step "scan shift and four-state runs" make verify
 step "floorplan checks and their cases" make check-floorplan check-floorplan-cases check-top-floorplan-cases
 step "SLVT share" make count-vt count-vt-case
+step "hand-off files of A0" make handoff
+step "hand-off files of B0" make handoff REVISION=B0
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
