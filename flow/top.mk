@@ -62,6 +62,58 @@ flat-timing-cases: $(FLAT_INPUTS)
 	  fi; \
 	done
 
+# scan_en in the shift mode
+# Each level's worst setup and hold path from scan_en and the worst transition on its tree, at SS and
+# FF, the top flat since its tree runs on into the partitions. REVISION=B0 takes the B0 layouts and
+# limits. scripts/scan_enable.sh picks the files and judges the run; the report of each level and
+# corner is in build/LEVEL/scan_enable/ (scan_enable_b0/ for B0).
+SCAN_ENABLE_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(level).$(corner)))
+SCAN_ENABLE_INPUTS := scripts/scan_enable.sh scripts/scan_enable.tcl $(wildcard constraints/*/shift.sdc)
+
+.PHONY: scan-enable scan-enable-cases $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS))
+scan-enable: $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS))
+
+$(addprefix scan-enable-,$(SCAN_ENABLE_RUNS)): scan-enable-%: $(SCAN_ENABLE_INPUTS)
+	BUILD=$(BUILD) STA=$(STA) scripts/scan_enable.sh $(subst ., ,$*)
+
+# The report must fail on each broken case in tests/cases, for the reason on its line '# expect: TEXT'.
+# A case names its level ('# level: NAME') and may set a transition limit ('# limit: PS').
+SCAN_ENABLE_CASES := $(wildcard tests/cases/scan_enable_*.sdc)
+
+scan-enable-cases: $(SCAN_ENABLE_INPUTS)
+	@for case in $(SCAN_ENABLE_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  limit=$$(sed -n 's/^# limit: //p' $$case); \
+	  if BUILD=$(BUILD) STA=$(STA) SLEW_LIMIT=$$limit scripts/scan_enable.sh $$level slow $$case > $(BUILD)/$$name.log 2>&1; then \
+	    echo "$$name: the scan_en report passed a broken input"; exit 1; \
+	  elif ! grep -q "$$expected" $(BUILD)/$$name.log; then \
+	    echo "$$name: the scan_en report failed, but not on $$expected"; cat $(BUILD)/$$name.log; exit 1; \
+	  else \
+	    echo "$$name: failed on $$expected, as it should"; \
+	  fi; \
+	done
+
+# Macro power
+# Each schedule macro's power on the workload, from the partitions' whole sign-off runs of both
+# revisions, against the specification's 2.0 mW per macro; the table goes to build/macro_power.csv.
+MACRO_POWER_RUNS := $(foreach level,$(PARTITIONS),$(BUILD)/signoff/$(level) $(BUILD)/signoff/$(level)_b0)
+
+.PHONY: macro-power macro-power-case
+macro-power:
+	$(PYTHON) scripts/macro_power.py --csv $(BUILD)/macro_power.csv $(MACRO_POWER_RUNS)
+
+# The check must fail on a report with a macro below the floor.
+macro-power-case:
+	@if $(PYTHON) scripts/macro_power.py tests/cases/macro_power_low > $(BUILD)/macro_power_case.log 2>&1; then \
+	  echo "macro_power_low: the check passed a macro at 1.5 mW"; exit 1; \
+	elif ! grep -q "FAIL, macro_power_low u_schedule_store.g_macro\[3\]" $(BUILD)/macro_power_case.log; then \
+	  echo "macro_power_low: the check failed, but not on macro 3"; exit 1; \
+	else \
+	  echo "macro_power_low: failed on macro 3, as it should"; \
+	fi
+
 # Sign-off of the top, after the partitions' own whole runs
 # The run takes the machine's sign-off lock, so that no two whole runs share its memory. Most of it
 # is the DRC windows, which SIGNOFF_JOBS runs side by side.

@@ -65,6 +65,7 @@ step "sign-off of xbar_quadrant_b0" signoff_level xbar_quadrant_b0 8
 step "sign-off of xbar_global_b0" signoff_level xbar_global_b0 8
 step "sign-off of xbar_top_b0" signoff_level xbar_top_b0 8 record
 
+step "macro power against 2.0 mW" make macro-power macro-power-case
 step "flat timing across the levels" make flat-timing
 step "B0 flat timing across the levels" env REVISION=B0 make flat-timing
 step "flat timing fails on its broken cases" make flat-timing-cases
