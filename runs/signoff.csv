@@ -2,63 +2,63 @@ name,figure,value
 xbar_global,bench_steps_per_cycle,1
 xbar_global,bench_workload_end_ns,24259
 xbar_global,bench_workload_start_ns,20259
-xbar_global,cell_area_um2,3672.89
+xbar_global,cell_area_um2,3593.28
 xbar_global,core_area_um2,24939.9
 xbar_global,die_area_um2,25790.9
 xbar_global,excepted_endpoints,0
-xbar_global,exceptions,2
-xbar_global,hold_slack_ns,0.010542
+xbar_global,exceptions,1
+xbar_global,hold_slack_ns,0.008248
 xbar_global,period_ns,1
-xbar_global,power_mw,34.5046
-xbar_global,setup_slack_ns,0.141054
-xbar_global,synth_cells,16062
-xbar_global,timed_endpoints,17058
-xbar_global,wire_length_um,259384
+xbar_global,power_mw,34.0084
+xbar_global,setup_slack_ns,0.124873
+xbar_global,synth_cells,16070
+xbar_global,timed_endpoints,19420
+xbar_global,wire_length_um,259802
 xbar_global_b0,bench_steps_per_cycle,1
 xbar_global_b0,bench_workload_end_ns,24259
 xbar_global_b0,bench_workload_start_ns,20259
-xbar_global_b0,cell_area_um2,3672.91
+xbar_global_b0,cell_area_um2,3593.34
 xbar_global_b0,core_area_um2,24939.9
 xbar_global_b0,die_area_um2,25790.9
 xbar_global_b0,excepted_endpoints,0
-xbar_global_b0,exceptions,2
-xbar_global_b0,hold_slack_ns,0.006542
+xbar_global_b0,exceptions,1
+xbar_global_b0,hold_slack_ns,0.006257
 xbar_global_b0,period_ns,1
-xbar_global_b0,power_mw,34.5048
-xbar_global_b0,setup_slack_ns,0.141054
-xbar_global_b0,synth_cells,16062
-xbar_global_b0,timed_endpoints,17058
-xbar_global_b0,wire_length_um,259384
+xbar_global_b0,power_mw,34.0086
+xbar_global_b0,setup_slack_ns,0.124873
+xbar_global_b0,synth_cells,16070
+xbar_global_b0,timed_endpoints,19420
+xbar_global_b0,wire_length_um,259802
 xbar_quadrant,bench_steps_per_cycle,1
 xbar_quadrant,bench_workload_end_ns,24259
 xbar_quadrant,bench_workload_start_ns,20259
-xbar_quadrant,cell_area_um2,3047.72
+xbar_quadrant,cell_area_um2,3059.13
 xbar_quadrant,core_area_um2,23130.6
 xbar_quadrant,die_area_um2,23792.5
 xbar_quadrant,excepted_endpoints,0
-xbar_quadrant,exceptions,2
-xbar_quadrant,hold_slack_ns,0.010613
+xbar_quadrant,exceptions,1
+xbar_quadrant,hold_slack_ns,0.009494
 xbar_quadrant,period_ns,1
-xbar_quadrant,power_mw,33.9472
-xbar_quadrant,setup_slack_ns,0.1906
-xbar_quadrant,synth_cells,13613
-xbar_quadrant,timed_endpoints,15903
-xbar_quadrant,wire_length_um,206345
+xbar_quadrant,power_mw,33.7133
+xbar_quadrant,setup_slack_ns,0.156022
+xbar_quadrant,synth_cells,13592
+xbar_quadrant,timed_endpoints,18104
+xbar_quadrant,wire_length_um,206266
 xbar_quadrant_b0,bench_steps_per_cycle,1
 xbar_quadrant_b0,bench_workload_end_ns,24259
 xbar_quadrant_b0,bench_workload_start_ns,20259
-xbar_quadrant_b0,cell_area_um2,3047.77
+xbar_quadrant_b0,cell_area_um2,3059.13
 xbar_quadrant_b0,core_area_um2,23130.6
 xbar_quadrant_b0,die_area_um2,23792.5
 xbar_quadrant_b0,excepted_endpoints,0
-xbar_quadrant_b0,exceptions,2
-xbar_quadrant_b0,hold_slack_ns,0.006783
+xbar_quadrant_b0,exceptions,1
+xbar_quadrant_b0,hold_slack_ns,0.007324
 xbar_quadrant_b0,period_ns,1
-xbar_quadrant_b0,power_mw,33.9474
-xbar_quadrant_b0,setup_slack_ns,0.1906
-xbar_quadrant_b0,synth_cells,13613
-xbar_quadrant_b0,timed_endpoints,15903
-xbar_quadrant_b0,wire_length_um,206346
+xbar_quadrant_b0,power_mw,33.7132
+xbar_quadrant_b0,setup_slack_ns,0.146444
+xbar_quadrant_b0,synth_cells,13592
+xbar_quadrant_b0,timed_endpoints,18104
+xbar_quadrant_b0,wire_length_um,206266
 xbar_top,bench_steps_per_cycle,1
 xbar_top,bench_workload_end_ns,24259
 xbar_top,bench_workload_start_ns,20259
