@@ -62,32 +62,32 @@ xbar_quadrant_b0,wire_length_um,206266
 xbar_top,bench_steps_per_cycle,1
 xbar_top,bench_workload_end_ns,24259
 xbar_top,bench_workload_start_ns,20259
-xbar_top,cell_area_um2,1863.95
+xbar_top,cell_area_um2,1896.03
 xbar_top,core_area_um2,134582
 xbar_top,die_area_um2,135378
 xbar_top,excepted_endpoints,12
-xbar_top,exceptions,9
-xbar_top,hold_slack_ns,0.010889
+xbar_top,exceptions,8
+xbar_top,hold_slack_ns,0.011452
 xbar_top,max_delays_ns,3
 xbar_top,period_ns,1
-xbar_top,power_mw,182.378
-xbar_top,setup_slack_ns,0.040759
+xbar_top,power_mw,181.01
+xbar_top,setup_slack_ns,0.060736
 xbar_top,synth_cells,3933
-xbar_top,timed_endpoints,14045
-xbar_top,wire_length_um,248359
+xbar_top,timed_endpoints,15562
+xbar_top,wire_length_um,249123
 xbar_top_b0,bench_steps_per_cycle,1
 xbar_top_b0,bench_workload_end_ns,24259
 xbar_top_b0,bench_workload_start_ns,20259
-xbar_top_b0,cell_area_um2,1863.95
+xbar_top_b0,cell_area_um2,1896.03
 xbar_top_b0,core_area_um2,134582
 xbar_top_b0,die_area_um2,135378
 xbar_top_b0,excepted_endpoints,12
-xbar_top_b0,exceptions,9
-xbar_top_b0,hold_slack_ns,0.006889
+xbar_top_b0,exceptions,8
+xbar_top_b0,hold_slack_ns,0.007452
 xbar_top_b0,max_delays_ns,3
 xbar_top_b0,period_ns,1
-xbar_top_b0,power_mw,182.378
-xbar_top_b0,setup_slack_ns,0.040759
+xbar_top_b0,power_mw,181.009
+xbar_top_b0,setup_slack_ns,0.060736
 xbar_top_b0,synth_cells,3933
-xbar_top_b0,timed_endpoints,14045
-xbar_top_b0,wire_length_um,248359
+xbar_top_b0,timed_endpoints,15562
+xbar_top_b0,wire_length_um,249123
