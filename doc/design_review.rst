@@ -4,8 +4,8 @@ Daet-XBAR design review
 
 The design was reviewed on the requirements and the plan alone, before any design work, by working concrete
 cases through the plan and recomputing its budgets. Only faults shown by a failing case were kept, and the plan
-was changed as listed. Every later change to the architecture gets the same review. A covering test or run
-marked planned does not exist yet.
+was changed as listed. Every later change to the architecture gets the same review. Every row's covering
+test or run exists.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,10 @@ marked planned does not exist yet.
      - minor
      - No macro power is added. The per-instance macro figure is checked against 2.0 mW and topped up only if
        it falls short.
-     - the IR run (planned), its note and per-instance macro power
+     - every partition's whole sign-off run (power and IR checks, whose note calls the macro's power an
+       estimate) and ``make macro-power``, which reads each macro's power from the runs of both revisions and
+       fails below 2.0 mW (and on its broken case): 2.86 to 3.10 mW a macro in the release 1.0 runs
+       (runs/release_1_0.rst), so none is added
    * - R12
      - A step reset arrives just after the last ``LOAD_DATA3`` write has responded OKAY, while the four beats
        are still on the load bus, so the word is lost after a good response.
@@ -114,7 +117,8 @@ marked planned does not exist yet.
        its cluster pins and the edge.
      - minor
      - A top-level strip of a few um runs along every die edge.
-     - sign-off electrical check at the top (planned)
+     - the top's sign-off electrical check (a buffer at every port that switches) in every whole run, last in
+       the release 1.0 runs of A0 and B0 (runs/release_1_0.rst), and the flow's own port buffer check
    * - R15
      - Change after first synthesis: the shadow bytes drop their 8'hFF clear. Case worked: a restart in cycle x
        clears both registers; the first e1 edge (x+2 at the earliest) reloads the shadow before the first e2 edge
@@ -170,3 +174,23 @@ marked planned does not exist yet.
        says that ``trace_out`` is neither reset nor frozen.
      - ``+test=reset_step``, ``trace_out`` compared with ``trace_in`` two cycles earlier in every cycle, in at
        least 60 cycles of step reset and 20 halted ones
+   * - R21
+     - A release review: every sign-off mode holds ``scan_en`` by case analysis, and the layout drops its setup
+       once the trees are built. Its change from shift to capture, its tree into over 2,000 scan flops per
+       partition, the clock gates' test enables and the macros' write gates are timed at no corner, and its
+       transition is judged nowhere.
+     - serious
+     - The shift mode leaves ``scan_en`` free with its port budget at the 10 ns shift clock, in sign-off and
+       in every layout stage, which times the run and shift modes together, so no exception on ``scan_en``
+       remains. The partitions' views carry its setup and hold arcs, which the top's shift mode times.
+     - every level's sign-off timing and electrical checks in the shift mode, the flat timing of the shift
+       mode, and ``make scan-enable`` (worst ``scan_en`` paths and transition at each level), which fails on
+       its two broken cases
+   * - R22
+     - A release review: the partitions' final netlists hold tree buffers (``clkbuf_leaf_*``) that drive
+       nothing.
+     - minor
+     - The tree builder gives each macro clock gate a leaf near its macro, and the step that hangs the gates on
+       their branch ahead of the registers emptied those leaves. That step now removes every tree buffer that
+       it leaves driving nothing.
+     - the clock tree stage's log (buffers removed) and a count of undriven tree buffers in the final netlists

@@ -102,3 +102,32 @@ Revisions
 A0 and B0 have the same outline, pins, macros and clock trees, so the chip's floorplan and clock tree serve
 both. B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to 75 ps, and changes only
 cells inside the block. The chip takes the timing models of the revision that it builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - A0
+     - B0
+   * - Hand-off
+     - ``make handoff``, in ``build/handoff/A0``
+     - ``make handoff REVISION=B0``, in ``build/handoff/B0``
+   * - Layout and netlist
+     - the routed A0 layout
+     - the A0 layout after the B0 ECO, the same outline, pins, macros and trees
+   * - Timing models
+     - ``xbar_top_CORNER.lib`` from the A0 layout, with the partitions' A0 models
+     - the same from the B0 layout, with the partitions' B0 models
+   * - Constraints
+     - ``run.sdc``, ``load.sdc`` and ``shift.sdc``
+     - the same, each followed by ``b0/limits.sdc`` (10 ps hold uncertainty, 35 ps between the clocks,
+       75 ps data transition)
+   * - Hold uncertainty the block is closed for
+     - 6 ps, 31 ps between the clocks
+     - 10 ps, 35 ps between the clocks
+
+The figures that each revision was signed off with are in the README's table of targets, and the run that
+made them in ``runs/``. In both revisions the models carry the setup and hold arcs of ``scan_en`` against
+``clk_step``; the chip times them in its own shift mode at the 10 ns shift clock, as the block's shift mode
+does.

@@ -65,6 +65,12 @@ closest to 60 ps ahead of the registers' mean arrival at the slow corner, among 
 driver is within 80 um of the row. The macro read has some 700 ps to spare, so the lead costs nothing
 there, and it takes most of the hold buffers away.
 
+The tree builder still gives each gate a leaf of its own near the macro, since the gates are sinks
+while the tree is built; that is what puts tree nets near the macro rows to hang the branches on. Once
+the gates are hung on their branch, those leaves drove nothing, and the final netlists at commit
+391d6b8 held four in the quadrant and three in the global. The hanging step now removes every tree
+buffer that it leaves driving nothing, with its net (runs/release_1_0.rst).
+
 Two other ways were tried first. Hanging each gate straight on a tree net loaded that net with up to
 six long wires, which left 82 ps of slew at a leaf buffer of the register tree. With a reach of 160 um
 in the global, one branch had to cross the partition and its far end saw 129 to 152 ps of slew. The
@@ -100,6 +106,9 @@ at speed. After the tree the back-end stages drop ``scan_en``'s setup checks and
 checks. The partition views are still written from the unchanged view constraints, whose slow
 models now ask ``scan_en`` for about 240 ps more than a 1 ns cycle gives; that binds only the top's
 flow, which leaves ``scan_en`` free at the run clock too.
+
+That was replaced for release 1.0: sign-off's shift mode and every layout stage now time ``scan_en`` at the
+10 ns shift clock, the run mode holds it low, and no setup check of it is dropped (runs/scan_enable.rst).
 
 Macro pins off their tracks
 ---------------------------
