@@ -16,35 +16,44 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Both revisions are signed off. One `make signoff` run from a clean checkout of commit af1a920 built every
-level to GDS, ran the B0 ECO, and ended in SIGNOFF PASS for all six sign-off configurations (`xbar_quadrant`,
-`xbar_global` and `xbar_top`, and their `_b0` twins), with flat timing of both revisions and every check of
-the project's own passing (runs/signoff_af1a920.rst). `signoff/pending` is empty. A0 is built to B0's hold
-and transition targets with a margin, so the B0 ECO changed one cell in each partition and none at the top
-(runs/b0_eco.rst). Figures that involve the schedule macro rest on its typical-only timing view and are
-estimates. All figures below come from that run unless the source says otherwise.
+Release 1.0. Both revisions are signed off. One `make signoff` run from a clean checkout of the release
+commit b7a8618, with an empty build folder, built every level to GDS, ran the B0 ECO, and ended in SIGNOFF
+PASS for all six sign-off configurations (`xbar_quadrant`, `xbar_global` and `xbar_top`, and their `_b0`
+twins), with flat timing and the `scan_en` report of both revisions, the macro power check, every check of
+the project's own, and the hand-off files of both revisions (runs/release_1_0.rst). `signoff/pending` is
+empty. Every figure below comes from that run unless the source says otherwise; figures that involve the
+schedule macro rest on its typical-only timing view and are estimates.
+
+Closed for release 1.0: the outline goals on `die_area_um2` in the locked limits, met at every level of both
+revisions; `scan_en` timed at the 10 ns shift clock in sign-off's shift mode and in every layout stage, with
+its worst paths and transition recorded before and after (runs/scan_enable.rst); each macro's power read
+from the runs and confirmed against 2.0 mW (runs/macro_power.csv); the clock tree buffers that drove
+nothing, removed in the flow; and review rows R11 and R14 covered by the runs, with R21 and R22 added.
 
 | Target | Limit | A0 | B0 | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +190.6 ps, global +141.1 ps, top +40.8 ps; flat +41.9 ps | the same; flat +41.9 ps | runs/signoff_af1a920.rst |
-| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +10.6, +10.5, +10.9 ps; flat +10.5 ps | +6.8, +6.5, +6.9 ps; flat +6.5 ps | same |
-| Data transition | 100 ps (A0), 75 ps (B0) | worst 60.3, 70.8, 57.2 ps | worst 60.3, 62.6, 57.2 ps | same |
-| Clock transition, skew | 60 ps; port registers within 50 ps | slew 32.6 / 35.4 / 33.0 ps; port skew 7.3 / 9.4 / 10.6 ps | the same | same |
-| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | doc/interface.rst, runs/signoff_af1a920.rst |
+| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +156.0 ps, global +124.9 ps, top +60.7 ps; flat +57.6 ps | +146.4, +124.9, +60.7 ps; flat +57.6 ps | runs/release_1_0.rst |
+| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +9.5, +8.2, +11.5 ps; flat +8.2 ps | +7.3, +6.3, +7.5 ps; flat +6.3 ps | same |
+| Shift mode, `scan_en` free at 10 ns | slack >= 0 | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup +8320.8 / +8648.0 / +7954.5 ps (top flat), hold +21.1 / +40.2 / +56.8 ps; its tree's transition 49.3 / 49.5 / 49.5 ps | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup the same as A0's, hold +17.1 / +36.2 / +52.8 ps; transition 49.3 / 49.5 / 49.5 ps | runs/scan_enable.rst |
+| Data transition | 100 ps (A0), 75 ps (B0) | worst 58.8, 59.5, 59.7 ps | worst 58.8, 59.5, 59.7 ps | runs/release_1_0.rst |
+| Clock transition, skew | 60 ps; port registers within 50 ps | slew 33.1 / 31.1 / 32.7 ps; port skew 31.9 / 11.8 / 17.0 ps | the same | same |
+| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | doc/interface.rst, runs/release_1_0.rst |
 | Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | the same RTL | bench in every sign-off run |
 | Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | the same RTL | bench |
-| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | constraints/, runs/signoff_af1a920.rst |
-| Static IR drop | 1% a level | 0.53%, 0.90%, 0.54% | the same | same |
+| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | constraints/, runs/release_1_0.rst |
+| Static IR drop | 1% a level | 0.50%, 0.93%, 0.61% | the same | same |
 | DRC, router violations | none | 0 and 0 at every level | the same | same |
-| SLVT share | <= 32% per level | 2.2%, 3.7%, 7.8% (placed) | the same | `make count-vt` in the same run |
-| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 49.0% routed) | the same | runs/placement.rst, runs/signoff_af1a920.rst |
+| Die area (goal at RTL freeze) | 23,800 / 25,800 / 135,400 um2 | 23,792.5 / 25,790.9 / 135,378.4 um2 | the same outlines | same |
+| SLVT share | <= 32% per level | 2.2%, 2.7%, 0.4% (placed) | the same | `make count-vt` in the same run |
+| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 48.7% routed) | the same | runs/placement.rst, runs/release_1_0.rst |
 | Channels between partitions | <= 12 um | 7.72 to 9.72 um | the same | doc/plan.rst (Floorplan) |
 | Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | the same | doc/plan.rst (Floorplan) |
-| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | runs/signoff_af1a920.rst |
-| Cells | 19,000 / 23,000 / 9,000 planned | 21,507 / 26,889 / 15,004 placed (taps included) | 21,508 / 26,889 / 15,004 | same |
-| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | `make b0-check`, runs/b0_eco.rst |
-| Hold cells | < 10% of the logic cell area | 2.3%, 3.6%, 9.0% | the same | `make b0-check` |
-| Power (workload, TT) | recorded | 33.9 / 34.5 mW, top 182.4 mW with the partitions | the same | runs/signoff_af1a920.rst |
+| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | runs/release_1_0.rst |
+| Cells | 19,000 / 23,000 / 9,000 planned | 21,698 / 26,493 / 14,462 placed (taps included) | 21,698 / 26,494 / 14,462 | same |
+| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | `make b0-check`, runs/release_1_0.rst |
+| Hold cells | < 10% of the logic cell area | 2.9%, 2.5%, 8.2% | the same | `make b0-check` |
+| Power (workload, TT) | recorded | 33.7 / 34.0 mW, top 181.0 mW with the partitions | 33.7 / 34.0 mW, top 181.0 mW | runs/release_1_0.rst |
+| Macro power | 2.0 mW per macro assumed | quadrant 2.899 to 2.929 mW, global 2.863 to 3.096 mW a macro (17.5 and 17.7 mW for six); none below 2.0 mW, none added | the same | runs/macro_power.csv |
 | Mutants, coverage | sign-off bars, 90% | partitions 96.7% (95% control), top 100%; lines 100%, branches 100% / 100% / 99.2% | the same RTL and bench | same |
 
 ## RTL freeze
@@ -68,16 +77,28 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
 | `make verify` | scan shift through every chain and the four-state runs |
 | `make b0`, `make b0-check` | the B0 ECO on every level's routed A0 layout, and its change budget |
-| `make signoff` | every level to GDS, each level's whole sign-off, the B0 ECO and its sign-off, flat timing of both revisions and the project's own checks |
+| `make signoff` | every level to GDS, each level's whole sign-off, the B0 ECO and its sign-off, the macro power check, flat timing and the `scan_en` report of both revisions, the project's own checks and both hand-offs |
+| `make scan-enable`, `make macro-power` | `scan_en`'s worst paths and tree transition in each level's shift mode (`REVISION=B0` for B0), and each macro's power from the partitions' runs against 2.0 mW |
 | `make handoff` | the hand-off files of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), `REVISION=B0` for B0's; see [doc/integration.rst](doc/integration.rst) |
 | `make ci` | the landing checks; this is the test command that CI runs |
 
 ## Open
 
-- `scan_en` is timed at the run clock in the flow constraints, which the partition views carry to the top.
-  Every sign-off mode holds it constant.
+Nothing of the specification is unmet, and `signoff/pending` is empty. What remains open or rests on an
+estimate:
+
+- Every figure that involves the schedule macro (its timing, its 2.86 to 3.10 mW a macro, the partitions' power and IR
+  drop) rests on the macro's typical-only view and is an estimate.
 - The top's B0 layout is A0's, which the sign-off `frozen` check refuses as a start; the top's B0
   configuration therefore holds A0's routed netlist, and the budget check shows the two DEFs to be one file.
-- Two mutants survive in each partition, and both are equivalent for resets of the specified length
-  (runs/signoff_af1a920.rst).
+- Two mutants survive in each partition (96.7% caught, 95% of the control mutants), and both are equivalent
+  for resets of the specified length (runs/release_1_0.rst).
 - One branch of rtl/schedule_loader.sv (line 105) cannot be reached, so the top's branch coverage is 99.2%.
+- The top's DRC runs on the windows that sign-off draws, not on the whole die, and flat timing judges no
+  transition or capacitance across partition boundaries.
+- `scan_en`'s trees are built for slew and load only: in the quadrant its worst path runs through about 25
+  cells, 0.93 ns from the pin to a macro's write gate at SS, which the 10 ns shift clock takes with 8.3 ns
+  to spare. A test that switched `scan_en` at the run clock would need the trees built for delay.
+- The locked `cells` limits (38,000, 46,000 and 18,000) are twice the planned cells, and the locked files
+  cannot carry B0's tighter transition limit (an included `max_slew_ns` cannot be set again), so the B0
+  limits are in `constraints/LEVEL/b0/limits.sdc`, which every B0 mode reads last.
