@@ -80,8 +80,9 @@ run time                         25 min              24 min              51 min
 ===============================  ==================  ==================  ==================
 
 The load mode gives the run mode's figures at every level. In the shift mode the worst setup paths are
-``scan_en``'s, now timed (runs/scan_enable.rst); the top's come from the paths between its two clocks at the
-10 ns shift clock, as before. The top's power counts the five partitions with their own runs' power.
+``scan_en``'s, now timed (runs/scan_enable.rst); the top's is the bound of 1 ns on the wire from
+``rst_step_n`` to its synchronizer (``set_max_delay``), which does not follow the clock's period. The top's
+power counts the five partitions with their own runs' power.
 
 Outline goals
 -------------
@@ -141,8 +142,8 @@ shift       +849.7, +8.2 ps        +849.7, +6.3 ps
 ==========  =====================  =====================
 
 Flat hold is no worse than the worst level's own (the global's, +8.2 ps in A0 and +6.3 ps in B0), so the
-quadrant's copies keep their margins in all four placements. The shift mode's flat setup comes from the
-top's paths between its two clocks at the 10 ns shift clock; the flat ``scan_en`` paths have 7.9 ns.
+quadrant's copies keep their margins in all four placements. The shift mode's flat setup is the reset inputs' bound of
+1 ns (``set_max_delay``), which does not follow the clock's period; the flat ``scan_en`` paths have 7.9 ns.
 
 No clock tree buffer drives nothing in any level of either revision, which flat timing now checks too.
 
