@@ -20,7 +20,7 @@ Release 1.0. Both revisions are signed off. One `make signoff` run from a clean 
 commit b7a8618, with an empty build folder, built every level to GDS, ran the B0 ECO, and ended in SIGNOFF
 PASS for all six sign-off configurations (`xbar_quadrant`, `xbar_global` and `xbar_top`, and their `_b0`
 twins), with flat timing and the `scan_en` report of both revisions, the macro power check, every check of
-the project's own, and the hand-off files of both revisions (runs/release_1_0.rst). `signoff/pending` is
+the project's own, and the hand-off files of both revisions (runs/release_1_0.rst). `tb/pending` is
 empty. Every figure below comes from that run unless the source says otherwise; figures that involve the
 schedule macro rest on its typical-only timing view and are estimates.
 
@@ -84,7 +84,7 @@ command, which is the project's sign-off. Everything under `build/` is made from
 
 ## Open
 
-Nothing of the specification is unmet, and `signoff/pending` is empty. What remains open or rests on an
+Nothing of the specification is unmet, and `tb/pending` is empty. What remains open or rests on an
 estimate:
 
 - Every figure that involves the schedule macro (its timing, its 2.86 to 3.10 mW a macro, the partitions' power and IR
