@@ -5,8 +5,8 @@
 ECO_LIB := flow/lib/eco.tcl
 
 define eco_partition_rule
-$(call database,$(1),b0): $(call database,$(1),final) flow/$(1)/eco.tcl $(ECO_LIB) flow/$(1)/setup.tcl $(BACKEND_LIB) \
-    $(wildcard constraints/$(1)/*.sdc)
+$(call database,$(1),b0): $(call database,$(1),final) flow/$(1)/eco.tcl $(ECO_LIB) $(call setup_files,$(1)) $(BACKEND_LIB) \
+    $(call constraint_files,$(1))
 	@mkdir -p $(BUILD)/$(1)/b0
 	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/eco.tcl \
 	  > $(BUILD)/$(1)/b0/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/b0/run.log; exit 1)
@@ -20,7 +20,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call eco_partition_rule,$(level))))
 
 define eco_views_rule
 $(BUILD)/$(1)/b0/views/$(1)_$(2).lib: $(call database,$(1),b0) flow/lib/views.tcl $(FLOW_LIB) \
-    $(wildcard constraints/$(1)/*.sdc)
+    $(call constraint_files,$(1))
 	@mkdir -p $(BUILD)/$(1)/b0/views
 	$(call view_environment,$(1),$(2)) VIEW_STAGE=b0 $(LAYPNR) -exit flow/lib/views.tcl \
 	  > $(BUILD)/$(1)/b0/views/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/b0/views/$(2).log; exit 1)

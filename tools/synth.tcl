@@ -38,7 +38,7 @@ foreach box $blackboxes {
   lappend blackbox_options -blackbox $box
 }
 read_rtl -top $level {*}$blackbox_options $sources
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname [file dirname $sdc]]] $sdc
 
 synthesize -effort medium -stages $out_dir/stages
 

@@ -6,7 +6,7 @@ EQCHECK ?= eqcheck
 
 # Synthesis, one level at a time
 define synth_rule
-$(call netlist,$(1)): tools/synth.tcl $(RTL_$(1)) $(wildcard constraints/$(1)/*.sdc)
+$(call netlist,$(1)): tools/synth.tcl $(RTL_$(1)) $(call constraint_files,$(1))
 	@mkdir -p $(BUILD)/$(1)/synth
 	rm -rf $(BUILD)/$(1)/synth/stages
 	$(GATESYN) tools/synth.tcl $(1) $(SDC_$(1)) $(BUILD)/$(1)/synth "$(BLACKBOXES_$(1))" $(RTL_$(1)) \
@@ -19,8 +19,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # Each stage reads the database of the one before and writes its own .odb, .def and netlist. The
 # top's stages also read the partitions' views and its own procedures (LAYOUT_INPUTS_xbar_top).
 define layout_rule
-$(call database,$(1),floorplan): $(call netlist,$(1)) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-    flow/$(1)/pdn.tcl $(FLOW_LIB) $(wildcard constraints/$(1)/*.sdc) $(LAYOUT_INPUTS_$(1))
+$(call database,$(1),floorplan): $(call netlist,$(1)) $(call setup_files,$(1)) flow/$(1)/floorplan.tcl \
+    flow/$(1)/pdn.tcl $(FLOW_LIB) $(call constraint_files,$(1)) $(LAYOUT_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/floorplan
 	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/floorplan.tcl \
 	  > $(BUILD)/$(1)/floorplan/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/floorplan/run.log; exit 1)
@@ -42,8 +42,8 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 # Each reads the database of the one before, with both corners. The final stage fills the rows and
 # writes the layout, its GDS and SPEF; the GDS's pin shapes are then drawn as metal.
 define backend_rule
-$(call database,$(1),$(2)): $(call database,$(1),$(3)) flow/$(1)/$(4).tcl flow/$(1)/setup.tcl $(BACKEND_LIB) \
-    $(wildcard constraints/$(1)/*.sdc)
+$(call database,$(1),$(2)): $(call database,$(1),$(3)) flow/$(1)/$(4).tcl $(call setup_files,$(1)) $(BACKEND_LIB) \
+    $(call constraint_files,$(1))
 	@mkdir -p $(BUILD)/$(1)/$(2)
 	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/$(1)/$(4).tcl \
 	  > $(BUILD)/$(1)/$(2)/run.log 2>&1 || (tail -30 $(BUILD)/$(1)/$(2)/run.log; exit 1)
@@ -66,7 +66,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call final_files_rule,$(level))))
 # writes the abstract, copies the GDS and keeps the database that the views were made from.
 define views_rule
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(call database,$(1),final) flow/lib/views.tcl $(FLOW_LIB) \
-    $(wildcard constraints/$(1)/*.sdc)
+    $(call constraint_files,$(1))
 	@mkdir -p $(BUILD)/$(1)/views
 	$(call view_environment,$(1),$(2)) $(LAYPNR) -exit flow/lib/views.tcl \
 	  > $(BUILD)/$(1)/views/$(2).log 2>&1 || (tail -30 $(BUILD)/$(1)/views/$(2).log; exit 1)
