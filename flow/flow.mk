@@ -2,7 +2,27 @@
 
 LEVELS := xbar_quadrant xbar_global xbar_top
 PARTITIONS := xbar_quadrant xbar_global
+
+# Speed grades
+# Without GRADE, every target builds release 1.0's grade, clk_step at 1.0 GHz, into build/. GRADE=1200
+# builds the 1.2 GHz grade (833 ps) into build/g1200/, from its constraints in constraints/LEVEL/g1200/
+# and its layout settings in flow/LEVEL/g1200.tcl, which each level's setup.tcl reads last. Its
+# sign-off configurations are signoff/LEVEL_1200.toml, and its pictures go to runs/g1200/.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD := build
+RUNS := runs
+else ifeq ($(GRADE),1200)
+BUILD := build/g1200
+RUNS := runs/g1200
+else
+$(error no grade $(GRADE): leave GRADE unset for release 1.0's 1.0 GHz, or give 1200)
+endif
+constraints_dir = constraints/$(1)$(if $(GRADE),/g$(GRADE))
+constraint_files = $(wildcard constraints/$(1)/*.sdc $(if $(GRADE),constraints/$(1)/g$(GRADE)/*.sdc))
+grade_settings = $(if $(GRADE),flow/$(1)/g$(GRADE).tcl)
+config = signoff/$(1)$(if $(GRADE),_$(GRADE)).toml
+setup_files = flow/$(1)/setup.tcl $(call grade_settings,$(1))
 PYTHON ?= python3
 OPENROAD ?= openroad
 export FLOW_HOME ?= /opt/orfs/flow
@@ -24,9 +44,9 @@ BLACKBOXES_xbar_top := xbar_quadrant xbar_global
 
 # Constraints of synthesis and of the layout's run mode, with scan_en low; the layout's shift mode reads
 # flow_shift.sdc beside them
-SDC_xbar_quadrant ?= constraints/xbar_quadrant/flow.sdc
-SDC_xbar_global ?= constraints/xbar_global/flow.sdc
-SDC_xbar_top ?= constraints/xbar_top/flow.sdc
+SDC_xbar_quadrant ?= $(call constraints_dir,xbar_quadrant)/flow.sdc
+SDC_xbar_global ?= $(call constraints_dir,xbar_global)/flow.sdc
+SDC_xbar_top ?= $(call constraints_dir,xbar_top)/flow.sdc
 
 # Back end of the partitions: clock tree, global route, detailed route, fill and GDS
 BACKEND_LIB := flow/lib/backend.tcl flow/lib/pin_metal.py
@@ -38,14 +58,15 @@ FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl flow/lib/eco.tc
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
 layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1)) \
-  SHIFT_SDC_FILE=constraints/$(1)/flow_shift.sdc
+  SHIFT_SDC_FILE=$(call constraints_dir,$(1))/flow_shift.sdc $(if $(GRADE),GRADE_SETTINGS=$(call grade_settings,$(1)))
 
 # Partition views for the top: an abstract, the GDS and a timing model for each corner, from the
 # final layout
 VIEW_CORNERS := slow typical fast
 views = $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
-view_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) SDC_FILE=constraints/$(1)/views.sdc
+view_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) SDC_FILE=$(call constraints_dir,$(1))/views.sdc \
+  $(if $(GRADE),GRADE_SETTINGS=$(call grade_settings,$(1)))
 
 # The top's stages also read the partitions' views and the top's own procedures.
 TOP_PROCEDURES := flow/xbar_top/partitions.tcl flow/xbar_top/chains.tcl flow/xbar_top/checks.tcl
@@ -59,9 +80,9 @@ views: $(foreach level,$(PARTITIONS),$(call views,$(level)))
 floorplan: $(foreach level,$(LEVELS),$(call database,$(level),floorplan))
 scan: $(foreach level,$(LEVELS),$(call database,$(level),scan))
 place: $(foreach level,$(LEVELS),$(call database,$(level),place))
-pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+pictures: $(foreach level,$(LEVELS),$(RUNS)/$(level)_place.png)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(foreach level,$(PARTITIONS),$(call database,$(level),$(stage)))))
-route-pictures: $(foreach level,$(PARTITIONS),runs/$(level)_route.png)
+route-pictures: $(foreach level,$(PARTITIONS),$(RUNS)/$(level)_route.png)
 
 # Threshold flavours
 # SLVT may take at most 32% of the standard cells of a level, in the netlist and after placement.
@@ -81,11 +102,11 @@ count-vt-case:
 # Pictures and the floorplan and scan check of each placed partition
 # Both start from the DEF in the open flow's OpenROAD, which cannot read the router's databases.
 define partition_rules
-runs/$(1)_place.png: $(BUILD)/$(1)/place/$(1).def flow/lib/picture.tcl
+$(RUNS)/$(1)_place.png: $(BUILD)/$(1)/place/$(1).def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
 	  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1
 
-runs/$(1)_route.png: $(BUILD)/$(1)/final/$(1).def flow/lib/picture.tcl
+$(RUNS)/$(1)_route.png: $(BUILD)/$(1)/final/$(1).def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ RESOLUTION=0.36 \
 	  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
@@ -98,7 +119,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 
 # The top: its picture shows the partitions from their abstracts, and its own check holds the
 # outline, the partitions, the pins, the port buffers and the chains to the plan.
-runs/xbar_top_place.png: $(BUILD)/xbar_top/place/xbar_top.def flow/xbar_top/picture.tcl
+$(RUNS)/xbar_top_place.png: $(BUILD)/xbar_top/place/xbar_top.def flow/xbar_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xbar_top DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(OPENROAD) -exit -no_init flow/xbar_top/picture.tcl > $(BUILD)/xbar_top/place/picture.log 2>&1
 
@@ -139,7 +160,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 define early_rule
 .PHONY: early-$(1)
 early-$(1): $(call database,$(1),place) $(if $(filter xbar_top,$(1)),$(foreach level,$(PARTITIONS),$(call views,$(level))))
-	$(SIGNOFF) run signoff/$(1).toml -j 4 --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/signoff/$(1).early \
+	$(SIGNOFF) run $(call config,$(1)) -j 4 --early $(BUILD)/$(1)/place/$(1).def --out $(BUILD)/signoff/$(1).early \
 	  > $(BUILD)/$(1)/place/early.log 2>&1; status=$$$$?; tail -3 $(BUILD)/$(1)/place/early.log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))

@@ -2,9 +2,15 @@
 # Each level gets its GDS, abstract, timing models, routed netlist, parasitics and constraints by mode;
 # the layout's own constraints (flow, flow_shift, targets, views) stay behind.
 # REVISION=B0 takes the ECO's layouts and views, and the B0 limits among the constraints.
+# GRADE=1200 takes the 1.2 GHz grade's final layouts into build/g1200/handoff/; the grade has no other
+# revision.
 
+ifeq ($(GRADE),)
 REVISION ?= A0
 HANDOFF := $(BUILD)/handoff/$(REVISION)
+else
+HANDOFF := $(BUILD)/handoff
+endif
 handoff_stage := $(if $(filter B0,$(REVISION)),b0,final)
 handoff_views := $(if $(filter B0,$(REVISION)),b0/views,views)
 
@@ -12,18 +18,39 @@ handoff_files = $(BUILD)/$(1)/$(handoff_views)/$(1).lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(handoff_views)/$(1)_$(corner).lib) \
   $(BUILD)/$(1)/$(handoff_stage)/$(1).v $(BUILD)/$(1)/$(handoff_stage)/$(1).spef
 
+# Mode constraints of the grade
+# Its mode files read clocks.sdc and drivers.sdc from the level's folder, above their own, so the
+# hand-off keeps that layout.
+GRADE_MODE_FILES := run.sdc load.sdc shift.sdc ports.sdc limits.sdc
+
 .PHONY: handoff
+ifneq ($(and $(GRADE),$(filter-out A0,$(REVISION))),)
+handoff:
+	$(error no revision $(REVISION) in the 1.2 GHz grade, which hands off its final layouts alone: leave REVISION unset)
+else
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(BUILD)/xbar_top/$(handoff_stage)/xbar_top.gds \
     $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(handoff_views)/$(level).gds)
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level/constraints; \
 	  cp $(BUILD)/$$level/$(handoff_views)/$$level.lef $(BUILD)/$$level/$(handoff_views)/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp $(BUILD)/$$level/$(handoff_stage)/$$level.v $(BUILD)/$$level/$(handoff_stage)/$$level.spef $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/$(handoff_stage)/$$level.v $(BUILD)/$$level/$(handoff_stage)/$$level.spef $(HANDOFF)/$$level/ || exit 1; \
+	done
+ifeq ($(GRADE),)
+	for level in $(LEVELS); do \
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ && \
 	  rm -f $(addprefix $(HANDOFF)/$$level/constraints/,flow.sdc flow_shift.sdc targets.sdc views.sdc) || exit 1; \
 	  if [ $(REVISION) = B0 ]; then cp -r constraints/$$level/b0 $(HANDOFF)/$$level/constraints/ || exit 1; fi; \
 	done
+else
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level/constraints/g$(GRADE) && \
+	  cp constraints/$$level/clocks.sdc constraints/$$level/drivers.sdc $(HANDOFF)/$$level/constraints/ && \
+	  cp $(addprefix constraints/$$level/g$(GRADE)/,$(GRADE_MODE_FILES)) $(HANDOFF)/$$level/constraints/g$(GRADE)/ \
+	    || exit 1; \
+	done
+endif
 	cp $(BUILD)/xbar_top/$(handoff_stage)/xbar_top.gds $(HANDOFF)/xbar_top/
 	for level in $(PARTITIONS); do cp $(BUILD)/$$level/$(handoff_views)/$$level.gds $(HANDOFF)/$$level/ || exit 1; done
 	ls -l $(HANDOFF)/*
+endif

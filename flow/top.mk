@@ -1,8 +1,8 @@
 # Back end of the top, its picture, flat timing across the levels and its sign-off
 
 TOP_STAGES := cts groute route final
-TOP_BACKEND_INPUTS = flow/xbar_top/setup.tcl flow/xbar_top/backend.tcl $(FLOW_LIB) \
-  $(wildcard constraints/xbar_top/*.sdc) $(LAYOUT_INPUTS_xbar_top)
+TOP_BACKEND_INPUTS = $(call setup_files,xbar_top) flow/xbar_top/backend.tcl $(FLOW_LIB) \
+  $(call constraint_files,xbar_top) $(LAYOUT_INPUTS_xbar_top)
 
 .PHONY: top-cts top-groute top-route top-final top-gds top-picture flat-timing flat-timing-cases signoff-top
 top-cts: $(call database,xbar_top,cts)
@@ -10,7 +10,7 @@ top-groute: $(call database,xbar_top,groute)
 top-route: $(call database,xbar_top,route)
 top-final: $(call database,xbar_top,final)
 top-gds: $(BUILD)/xbar_top/final/xbar_top.gds
-top-picture: runs/xbar_top_route.png
+top-picture: $(RUNS)/xbar_top_route.png
 
 # GDS of the whole exchange
 # The partitions' layouts go into their empty cells in the top's own GDS, and the top's pin shapes
@@ -24,26 +24,27 @@ $(BUILD)/xbar_top/final/xbar_top.gds: $(BUILD)/xbar_top/final/xbar_top_own.gds f
 	cat $(BUILD)/xbar_top/final/merge.log
 
 # Picture of the routed top, partitions as their outlines
-runs/xbar_top_route.png: $(BUILD)/xbar_top/final/xbar_top.def flow/xbar_top/picture.tcl
+$(RUNS)/xbar_top_route.png: $(BUILD)/xbar_top/final/xbar_top.def flow/xbar_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/xbar_top DEF_FILE=$< IMAGE_FILE=$@ ROUTED=1 \
 	  $(OPENROAD) -exit -no_init flow/xbar_top/picture.tcl > $(BUILD)/xbar_top/final/picture.log 2>&1
 
 # Flat timing
 # Every level's final netlist is linked at the top and timed with its own parasitics, each quadrant
 # copy and the global by read_spef -path, in one session a mode and corner (make -j6 runs them side
-# by side). scripts/flat_timing.sh picks the files and judges the run.
+# by side). scripts/flat_timing.sh picks the files and judges the run; GRADE=1200 has it take the
+# grade's layouts, sign-off runs and constraints.
 STA ?= sta
 FLAT_MODES := run load shift
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
-FLAT_INPUTS := scripts/flat_timing.sh scripts/flat_timing.tcl $(wildcard constraints/xbar_top/*.sdc) \
+FLAT_INPUTS := scripts/flat_timing.sh scripts/flat_timing.tcl $(call constraint_files,xbar_top) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).spef)
 
 .PHONY: $(addprefix flat-,$(FLAT_RUNS))
 flat-timing: $(addprefix flat-,$(FLAT_RUNS))
 
 $(addprefix flat-,$(FLAT_RUNS)): flat-%: $(FLAT_INPUTS)
-	BUILD=$(BUILD) STA=$(STA) scripts/flat_timing.sh $(subst ., ,$*)
+	GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) scripts/flat_timing.sh $(subst ., ,$*)
 
 # The flat timing must fail on each broken input in tests/cases, and for the reason that the case
 # names on its line '# expect: TEXT'.
@@ -53,7 +54,7 @@ flat-timing-cases: $(FLAT_INPUTS)
 	@for case in $(FLAT_CASES); do \
 	  name=$$(basename $$case .sh); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  if BUILD=$(BUILD) STA=$(STA) scripts/flat_timing.sh run slow $$case > /dev/null; then \
+	  if GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) scripts/flat_timing.sh run slow $$case > /dev/null; then \
 	    echo "$$name: flat timing passed a broken input"; exit 1; \
 	  elif ! grep -q "$$expected" $(BUILD)/xbar_top/flat/cases/$$name.log; then \
 	    echo "$$name: flat timing failed, but not on $$expected"; exit 1; \
@@ -65,16 +66,18 @@ flat-timing-cases: $(FLAT_INPUTS)
 # scan_en in the shift mode
 # Each level's worst setup and hold path from scan_en and the worst transition on its tree, at SS and
 # FF, the top flat since its tree runs on into the partitions. REVISION=B0 takes the B0 layouts and
-# limits. scripts/scan_enable.sh picks the files and judges the run; the report of each level and
-# corner is in build/LEVEL/scan_enable/ (scan_enable_b0/ for B0).
+# limits, GRADE=1200 the grade's layouts and constraints. scripts/scan_enable.sh picks the files and
+# judges the run; the report of each level and corner is in build/LEVEL/scan_enable/ (scan_enable_b0/
+# for B0, build/g1200/LEVEL/scan_enable/ for the grade).
 SCAN_ENABLE_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(level).$(corner)))
-SCAN_ENABLE_INPUTS := scripts/scan_enable.sh scripts/scan_enable.tcl $(wildcard constraints/*/shift.sdc)
+SCAN_ENABLE_INPUTS := scripts/scan_enable.sh scripts/scan_enable.tcl \
+  $(wildcard constraints/*/shift.sdc $(if $(GRADE),constraints/*/g$(GRADE)/*.sdc))
 
 .PHONY: scan-enable scan-enable-cases $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS))
 scan-enable: $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS))
 
 $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS)): scan-enable-%: $(SCAN_ENABLE_INPUTS)
-	BUILD=$(BUILD) STA=$(STA) scripts/scan_enable.sh $(subst ., ,$*)
+	GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) scripts/scan_enable.sh $(subst ., ,$*)
 
 # The report must fail on each broken case in tests/cases, for the reason on its line '# expect: TEXT'.
 # A case names its level ('# level: NAME') and may set a transition limit ('# limit: PS').
@@ -86,7 +89,8 @@ scan-enable-cases: $(SCAN_ENABLE_INPUTS)
 	  level=$$(sed -n 's/^# level: //p' $$case); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  limit=$$(sed -n 's/^# limit: //p' $$case); \
-	  if BUILD=$(BUILD) STA=$(STA) SLEW_LIMIT=$$limit scripts/scan_enable.sh $$level slow $$case > $(BUILD)/$$name.log 2>&1; then \
+	  if GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) SLEW_LIMIT=$$limit scripts/scan_enable.sh $$level slow $$case \
+	      > $(BUILD)/$$name.log 2>&1; then \
 	    echo "$$name: the scan_en report passed a broken input"; exit 1; \
 	  elif ! grep -q "$$expected" $(BUILD)/$$name.log; then \
 	    echo "$$name: the scan_en report failed, but not on $$expected"; cat $(BUILD)/$$name.log; exit 1; \
@@ -95,10 +99,15 @@ scan-enable-cases: $(SCAN_ENABLE_INPUTS)
 	  fi; \
 	done
 
+# Sign-off runs
+# A whole run of a level goes to a folder named after its configuration.
+signoff_run = $(BUILD)/signoff/$(basename $(notdir $(call config,$(1))))
+
 # Macro power
-# Each schedule macro's power on the workload, from the partitions' whole sign-off runs of both
-# revisions, against the specification's 2.0 mW per macro; the table goes to build/macro_power.csv.
-MACRO_POWER_RUNS := $(foreach level,$(PARTITIONS),$(BUILD)/signoff/$(level) $(BUILD)/signoff/$(level)_b0)
+# Each schedule macro's power on the workload, from the partitions' whole sign-off runs (A0 and B0, or
+# the 1.2 GHz grade's single revision), against the specification's 2.0 mW per macro; the table goes to
+# macro_power.csv in the build folder.
+MACRO_POWER_RUNS := $(foreach level,$(PARTITIONS),$(call signoff_run,$(level)) $(if $(GRADE),,$(BUILD)/signoff/$(level)_b0))
 
 .PHONY: macro-power macro-power-case
 macro-power:
@@ -119,5 +128,6 @@ macro-power-case:
 # is the DRC windows, which SIGNOFF_JOBS runs side by side.
 SIGNOFF_JOBS ?= 4
 signoff-top: $(BUILD)/xbar_top/final/xbar_top.def $(BUILD)/xbar_top/final/xbar_top.gds
-	flock /tmp/signoff.lock $(SIGNOFF) run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/xbar_top \
+	flock /tmp/signoff.lock $(SIGNOFF) run $(call config,xbar_top) -j $(SIGNOFF_JOBS) --record \
+	  --out $(call signoff_run,xbar_top) \
 	  > $(BUILD)/xbar_top/final/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/xbar_top/final/signoff.log; exit $$status

@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
 # Landing checks: bench and function checks, the quadrant's flow through placement with its
-# equivalence and floorplan checks, and the early sign-off of every level.
+# equivalence and floorplan checks, and the early sign-off of every level, in release 1.0's grade and
+# in the 1.2 GHz grade.
 set -u
 cd "$(dirname "$0")/.."
 
+# GRADE would carry into every make call below and turn the release's steps into the grade's.
+if [ -n "${GRADE:-}" ]; then
+  echo "ci: the landing checks cover both grades; leave GRADE unset"
+  exit 2
+fi
+
 jobs=${CI_JOBS:-4}
 early_jobs=${CI_EARLY_JOBS:-3}
+grade_early_jobs=${CI_GRADE_EARLY_JOBS:-2}
 passed=0
 failed=0
 failures=()
@@ -35,24 +43,37 @@ signoff_only() {
 }
 
 signoff_early() {
-  local level=$1 database=$2
-  signoff run -j "$early_jobs" "signoff/$level.toml" --early "$database" --out "build/signoff/ci-$level-early" \
+  local level=$1 database=$2 threads=${3:-$early_jobs}
+  signoff run -j "$threads" "signoff/$level.toml" --early "$database" --out "build/signoff/ci-$level-early" \
     > "build/ci/$level-early.log" 2>&1
   local status=$?
   tail -15 "build/ci/$level-early.log"
   return $status
 }
 
+# Lock of each configuration of the 1.2 GHz grade
+grade_locks() {
+  local level status=0
+  for level in xbar_quadrant_1200 xbar_global_1200 xbar_top_1200; do
+    signoff run "signoff/$level.toml" --only lock --out "build/signoff/ci-$level-lock" \
+      > "build/ci/$level-lock.log" 2>&1 || status=1
+    tail -3 "build/ci/$level-lock.log"
+  done
+  return $status
+}
+
 # A step that runs beside the others; finish_step collects its verdict.
+declare -A step_pids
 start_step() {
   local name=$1
   shift
   ( "$@" > "build/ci/$name.out" 2>&1; echo $? > "build/ci/$name.status" ) &
+  step_pids[$name]=$!
 }
 
 finish_step() {
   local name=$1 title=$2
-  wait
+  wait "${step_pids[$name]}"
   echo "=== $title"
   cat "build/ci/$name.out"
   if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
@@ -70,6 +91,12 @@ rm -f build/ci/*.status
 
 # Function checks run beside the flow, which uses other cores.
 start_step function signoff_only xbar_top lock,design,bench,mutants,coverage
+start_step grade-locks grade_locks
+
+# The 1.2 GHz grade's placement and partition views are built beside the release's steps, one stage at
+# a time. With the release's own stage and the function checks that keeps to about 12 of the machine's
+# 15 cores, more only while a stage routes on 8 threads.
+start_step grade-layout make GRADE=1200 place views
 
 # Flow of the quadrant through placement, equivalence and floorplan checks
 step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
@@ -79,13 +106,24 @@ step "placement of every level and the partition views" make place views
 step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
 step "B0 change budget check on its cases" make b0-check-cases
 finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
+finish_step grade-locks "sign-off lock of the 1.2 GHz grade"
 
 # Constraints and taps of every level on its placed DEF, the three side by side
 for level in xbar_quadrant xbar_global xbar_top; do
   start_step "early-$level" signoff_early "$level" "build/$level/place/$level.def"
 done
+
+# The grade's three run beside them at 2 threads each, which with the release's 3 each fills the 15 cores.
+finish_step grade-layout "placement of every level and the partition views (1.2 GHz grade)"
+for level in xbar_quadrant xbar_global xbar_top; do
+  start_step "early-${level}_1200" signoff_early "${level}_1200" "build/g1200/$level/place/$level.def" \
+    "$grade_early_jobs"
+done
 for level in xbar_quadrant xbar_global xbar_top; do
   finish_step "early-$level" "early sign-off ($level)"
+done
+for level in xbar_quadrant xbar_global xbar_top; do
+  finish_step "early-${level}_1200" "early sign-off (${level}_1200)"
 done
 
 for name in "${failures[@]}"; do

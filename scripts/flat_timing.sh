@@ -2,13 +2,25 @@
 # Flat timing of one mode and corner: each level's final netlist and parasitics, then the timer
 #   scripts/flat_timing.sh MODE CORNER [CASE]
 # With a case from tests/cases, the case's script runs the timer on its broken input instead.
-# REVISION=B0 takes the ECO's layouts, sign-off runs and constraints in place of A0's.
+# REVISION=B0 takes the ECO's layouts, sign-off runs and constraints in place of A0's. GRADE=1200 takes
+# the 1.2 GHz grade's final layouts from build/g1200, its sign-off runs (LEVEL_1200) and its constraints
+# in constraints/xbar_top/g1200, which read the grade's limits themselves.
 mode=$1
 corner=$2
 case_script=$3
-build=${BUILD:-build}
+case ${GRADE:-} in
+  '') build=${BUILD:-build} ;;
+  1200)
+    build=${BUILD:-build/g1200}
+    if [ "${REVISION:-A0}" != A0 ]; then
+      echo "flat timing: no revision $REVISION in the 1.2 GHz grade, which has its final layouts alone; leave REVISION unset"
+      exit 2
+    fi
+    export FLAT_CONSTRAINTS_DIR=constraints/xbar_top/g1200 ;;
+  *) echo "flat timing: no grade $GRADE"; exit 2 ;;
+esac
 case ${REVISION:-A0} in
-  A0) stage=final run_suffix= ;;
+  A0) stage=final run_suffix=${GRADE:+_$GRADE} ;;
   B0) stage=b0 run_suffix=_b0; export FLAT_REVISION_SDC=constraints/xbar_top/b0/limits.sdc ;;
   *) echo "flat timing: no revision $REVISION"; exit 2 ;;
 esac

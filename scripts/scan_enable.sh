@@ -2,15 +2,28 @@
 # scan_en in the shift mode at one level and corner: worst setup and hold paths, and its tree's transition
 #   scripts/scan_enable.sh LEVEL CORNER [CONSTRAINTS]
 # CONSTRAINTS replaces the level's shift-mode constraints (tests/cases hold a broken one).
-# REVISION=B0 takes the ECO's layouts, sign-off runs and B0 limits in place of A0's.
-# SIGNOFF_OUT names the folder of the sign-off runs whose extraction is taken (default build/signoff).
-# The transition limit is the specification's (100 ps in A0, 75 ps in B0); SLEW_LIMIT replaces it.
+# REVISION=B0 takes the ECO's layouts, sign-off runs and B0 limits in place of A0's. GRADE=1200 takes the
+# 1.2 GHz grade's final layouts from build/g1200, its sign-off runs (LEVEL_1200) and its shift constraints
+# in constraints/LEVEL/g1200, which read the grade's limits themselves.
+# SIGNOFF_OUT names the folder of the sign-off runs whose extraction is taken (default build/signoff, or
+# build/g1200/signoff for the grade).
+# The transition limit is the specification's (100 ps in A0, 75 ps in B0 and in the 1.2 GHz grade);
+# SLEW_LIMIT replaces it.
 level=$1
 corner=$2
-constraints=${3:-constraints/$level/shift.sdc}
-build=${BUILD:-build}
+case ${GRADE:-} in
+  '') build=${BUILD:-build} constraints_dir=constraints/$level limit=100 ;;
+  1200)
+    build=${BUILD:-build/g1200} constraints_dir=constraints/$level/g1200 limit=75
+    if [ "${REVISION:-A0}" != A0 ]; then
+      echo "scan_en: no revision $REVISION in the 1.2 GHz grade, which has its final layouts alone; leave REVISION unset"
+      exit 2
+    fi ;;
+  *) echo "scan_en: no grade $GRADE"; exit 2 ;;
+esac
+constraints=${3:-$constraints_dir/shift.sdc}
 case ${REVISION:-A0} in
-  A0) stage=final run_suffix= revision_sdc= limit=100 ;;
+  A0) stage=final run_suffix=${GRADE:+_$GRADE} revision_sdc= ;;
   B0) stage=b0 run_suffix=_b0 revision_sdc=constraints/$level/b0/limits.sdc limit=75 ;;
   *) echo "scan_en: no revision $REVISION"; exit 2 ;;
 esac
@@ -54,7 +67,8 @@ if [ ! -f "$constraints" ]; then
   exit 1
 fi
 
-out=$build/$level/scan_enable$run_suffix
+out=$build/$level/scan_enable
+[ "$stage" = final ] || out=$build/$level/scan_enable_$stage
 mkdir -p "$out"
 name=$(basename "$constraints" .sdc)
 export SE_LEVEL=$level SE_CORNER=$corner SE_CONSTRAINTS=$constraints SE_REVISION_SDC=$revision_sdc

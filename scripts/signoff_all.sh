@@ -2,9 +2,18 @@
 # Every level from its sources to GDS, the sign-off of each level, partitions first, the B0 ECO and
 # its sign-off, the project's own checks and the hand-off files of both revisions. A level is signed
 # off only when its run ends in SIGNOFF PASS.
+# GRADE=1200 does the same for the 1.2 GHz grade in build/g1200, from its configurations LEVEL_1200;
+# the grade has a single revision, so the B0 steps are left out.
 set -u
 cd "$(dirname "$0")/.."
 
+grade=${GRADE:-}
+case $grade in
+  '') build=build ;;
+  1200) build=build/g1200 ;;
+  *) echo "signoff: no grade $grade"; exit 2 ;;
+esac
+suffix=${grade:+_$grade}
 jobs=${SIGNOFF_JOBS:-4}
 passed=0
 failed=0
@@ -25,6 +34,11 @@ step() {
   fi
 }
 
+# make, for the grade being signed off
+grade_make() {
+  make ${grade:+GRADE=$grade} "$@"
+}
+
 # One whole run; anything but SIGNOFF PASS on its last line is a miss.
 # The top's power counts each partition's power from the partition's whole run just made, so the top
 # records its figures in runs/signoff.csv (--record) instead of comparing them with the file.
@@ -33,50 +47,60 @@ signoff_level() {
   local threads=${2:-$jobs}
   local record=()
   [ "${3:-}" = record ] && record=(--record)
-  signoff run -j "$threads" "signoff/$level.toml" "${record[@]}" --out "build/signoff/$level" \
-    > "build/signoff/$level.log" 2>&1
-  grep -E '^(FAIL|ERROR|OPEN)' "build/signoff/$level.log"
-  tail -1 "build/signoff/$level.log"
-  tail -1 "build/signoff/$level.log" | grep -q '^SIGNOFF PASS'
+  signoff run -j "$threads" "signoff/$level.toml" "${record[@]}" --out "$build/signoff/$level" \
+    > "$build/signoff/$level.log" 2>&1
+  grep -E '^(FAIL|ERROR|OPEN)' "$build/signoff/$level.log"
+  tail -1 "$build/signoff/$level.log"
+  tail -1 "$build/signoff/$level.log" | grep -q '^SIGNOFF PASS'
 }
 
-mkdir -p build/signoff
+mkdir -p "$build/signoff"
 
 # The two partitions' layouts go side by side.
-step "partitions to GDS and their views" make -j2 final views
+step "partitions to GDS and their views" grade_make -j2 final views
 
 # The top is laid out while the partitions are signed off, one whole sign-off at a time.
-(make top-final top-gds > build/signoff/top_layout.log 2>&1; echo $? > build/signoff/top_layout.status) &
+(grade_make top-final top-gds > "$build/signoff/top_layout.log" 2>&1; echo $? > "$build/signoff/top_layout.status") &
 top_layout=$!
-step "sign-off of xbar_quadrant" signoff_level xbar_quadrant 8
-step "sign-off of xbar_global" signoff_level xbar_global 8
+step "sign-off of xbar_quadrant$suffix" signoff_level "xbar_quadrant$suffix" 8
+step "sign-off of xbar_global$suffix" signoff_level "xbar_global$suffix" 8
 wait "$top_layout"
 top_layout_result() {
-  tail -5 build/signoff/top_layout.log
-  [ "$(cat build/signoff/top_layout.status 2>/dev/null)" = 0 ]
+  tail -5 "$build/signoff/top_layout.log"
+  [ "$(cat "$build/signoff/top_layout.status" 2>/dev/null)" = 0 ]
 }
 step "top to GDS" top_layout_result
-step "sign-off of xbar_top" signoff_level xbar_top 8 record
+step "sign-off of xbar_top$suffix" signoff_level "xbar_top$suffix" 8 record
 
 # Revision B0: the ECO on every level's routed A0 layout, its change budget and its sign-off runs
-step "B0 ECO on every level" make -j2 b0
-step "B0 change budget and its cases" make b0-check b0-check-cases
-step "sign-off of xbar_quadrant_b0" signoff_level xbar_quadrant_b0 8
-step "sign-off of xbar_global_b0" signoff_level xbar_global_b0 8
-step "sign-off of xbar_top_b0" signoff_level xbar_top_b0 8 record
+if [ -z "$grade" ]; then
+  step "B0 ECO on every level" make -j2 b0
+  step "B0 change budget and its cases" make b0-check b0-check-cases
+  step "sign-off of xbar_quadrant_b0" signoff_level xbar_quadrant_b0 8
+  step "sign-off of xbar_global_b0" signoff_level xbar_global_b0 8
+  step "sign-off of xbar_top_b0" signoff_level xbar_top_b0 8 record
+fi
 
-step "macro power against 2.0 mW" make macro-power macro-power-case
-step "flat timing across the levels" make flat-timing
-step "B0 flat timing across the levels" env REVISION=B0 make flat-timing
-step "flat timing fails on its broken cases" make flat-timing-cases
-step "scan_en in the shift mode at every level" make -j3 scan-enable
-step "B0 scan_en in the shift mode at every level" env REVISION=B0 make -j3 scan-enable
-step "the scan_en report fails on its broken cases" make scan-enable-cases
-step "scan shift and four-state runs" make verify
-step "floorplan checks and their cases" make check-floorplan check-floorplan-cases check-top-floorplan-cases
-step "SLVT share" make count-vt count-vt-case
-step "hand-off files of A0" make handoff
-step "hand-off files of B0" make handoff REVISION=B0
+step "macro power against 2.0 mW" grade_make macro-power macro-power-case
+step "flat timing across the levels" grade_make flat-timing
+if [ -z "$grade" ]; then
+  step "B0 flat timing across the levels" env REVISION=B0 make flat-timing
+fi
+step "flat timing fails on its broken cases" grade_make flat-timing-cases
+step "scan_en in the shift mode at every level" grade_make -j3 scan-enable
+if [ -z "$grade" ]; then
+  step "B0 scan_en in the shift mode at every level" env REVISION=B0 make -j3 scan-enable
+fi
+step "the scan_en report fails on its broken cases" grade_make scan-enable-cases
+step "scan shift and four-state runs" grade_make verify
+step "floorplan checks and their cases" grade_make check-floorplan check-floorplan-cases check-top-floorplan-cases
+step "SLVT share" grade_make count-vt count-vt-case
+if [ -z "$grade" ]; then
+  step "hand-off files of A0" make handoff
+  step "hand-off files of B0" make handoff REVISION=B0
+else
+  step "hand-off files of the 1.2 GHz grade" grade_make handoff
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -336,6 +336,7 @@ proc report_corner_timing {stage corners} {
     report_clock_latency -scenes $corner -digits 1 > $dir/clock_latency_$corner.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+  report_path_groups $dir/groups.rpt [lindex $corners 0] [partition_path_groups]
   report_design_area
   foreach corner $corners {
     puts "$stage $corner: setup [format %.1f [worst_slack -max -scene $corner]] ps,\

@@ -175,7 +175,62 @@ proc report_stage_timing {stage} {
     > $dir/setup_paths.rpt
   report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $dir/setup_ends.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+  report_path_groups $dir/groups.rpt slow [partition_path_groups]
   report_design_area
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
+}
+
+# Worst setup path of each path group
+# groups holds a name and the find_timing_paths options of each group. A group whose pins match
+# nothing, or without a timed path, is listed as such.
+proc report_path_groups {file scene groups} {
+  set stream [open $file w]
+  puts $stream [format "%-30s %9s  %s" group slack_ps "startpoint -> endpoint"]
+  foreach {name options} $groups {
+    if {[llength [lindex $options 1]] == 0 || [llength [lindex $options end]] == 0} {
+      puts $stream [format "%-30s %9s" $name "no pins"]
+      continue
+    }
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -scenes $scene {*}$options] {
+      set slack [get_property $path slack]
+      if {$slack ne "INF" && ($worst eq "" || $slack < [lindex $worst 0])} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      puts $stream [format "%-30s %9s" $name untimed]
+    } else {
+      puts $stream [format "%-30s %9.1f  %s -> %s" $name {*}$worst]
+    }
+  }
+  close $stream
+}
+
+# Ports by bus, the clocks and supplies left out
+proc port_buses {excluded} {
+  set buses {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $excluded} {
+      dict lappend buses [list [regsub {\[[0-9]+\]$} $name {}] [get_property $port direction]] $port
+    }
+  }
+  return $buses
+}
+
+# Path groups of a partition: register to register, then each port bus
+proc partition_path_groups {} {
+  set groups [list "register to register" [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
+  dict for {key ports} [port_buses {clk_step VDD VSS}] {
+    lassign $key bus direction
+    if {$direction eq "input"} {
+      lappend groups "$bus (in)" [list -from $ports]
+    } else {
+      lappend groups "$bus (out)" [list -to $ports]
+    }
+  }
+  return $groups
 }

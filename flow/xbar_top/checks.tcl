@@ -97,7 +97,98 @@ proc report_top_timing {stage} {
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $dir/setup_paths.rpt
   report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $dir/setup_ends.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+  report_boundary $dir/boundary.rpt
+  report_path_groups $dir/groups.rpt slow [top_path_groups]
   report_design_area
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
+}
+
+# The top's share of the period at the partition pins
+# For each partition and pin group, the latest arrival at its input pins and the period less the
+# earliest required time at its output pins, in the run mode at the slow corner. Before the tree is
+# built every register takes the clock edge at the same time, so these are the shares that the
+# partitions' port budgets must cover.
+proc report_boundary {file} {
+  set period [get_property [get_clocks clk_step] period]
+  set shares {}
+  foreach inst [get_cells -filter "ref_name == xbar_quadrant || ref_name == xbar_global"] {
+    foreach pin [get_pins -of_objects $inst] {
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "clk_step"} {
+        continue
+      }
+      set share ""
+      if {[get_property $pin direction] eq "input"} {
+        foreach path [find_timing_paths -to $pin -path_delay max -scenes slow] {
+          set share [get_property [lindex [get_property $path points] end] arrival]
+        }
+      } else {
+        foreach path [find_timing_paths -through $pin -path_delay max -scenes slow] {
+          foreach point [get_property $path points] {
+            if {[get_property $point pin] eq $pin} {
+              set share [expr {$period - [get_property $point required]}]
+            }
+          }
+        }
+      }
+      if {$share eq ""} {
+        continue
+      }
+      set key [list [get_property $inst ref_name] [regsub {\[[0-9]+\]$} $port {}] [get_property $pin direction]]
+      if {![dict exists $shares $key] || $share > [lindex [dict get $shares $key] 0]} {
+        dict set shares $key [list $share [get_full_name $pin]]
+      }
+    }
+  }
+  set stream [open $file w]
+  puts $stream [format "%-14s %-14s %-7s %8s  %s" partition group pins top_ps "worst pin"]
+  foreach key [lsort [dict keys $shares]] {
+    lassign [dict get $shares $key] share pin
+    puts $stream [format "%-14s %-14s %-7s %8.1f  %s" {*}$key $share $pin]
+  }
+  close $stream
+}
+
+# Path groups of the top
+# The top's own registers by clock and the crossings between the clocks, the paths into and out of
+# the partitions, the bus retiming registers, the stage B copies of the step control and the load
+# bus, then each port bus. A partition is timed by its view, so a path into it ends at its pin.
+proc top_path_groups {} {
+  set partitions [get_cells -filter "ref_name == xbar_quadrant || ref_name == xbar_global"]
+  set partition_names [lmap inst $partitions {get_full_name $inst}]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $partitions] {
+    if {[get_property $pin lib_pin_name] eq "clk_step"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set groups {}
+  foreach clock {clk_step clk_ctrl} {
+    set starts [all_registers -clock $clock -clock_pins]
+    set ends [all_registers -clock $clock -data_pins]
+    lappend groups "$clock registers" [list -from $starts -to $ends]
+  }
+  lappend groups "clk_ctrl to clk_step" [list -from [get_clocks clk_ctrl] -to [get_clocks clk_step]]
+  lappend groups "clk_step to clk_ctrl" [list -from [get_clocks clk_step] -to [get_clocks clk_ctrl]]
+  lappend groups "into partitions" [list -to $inputs]
+  lappend groups "out of partitions" [list -through $outputs]
+  lappend groups "to RETIME" [list -to [get_pins -quiet u_retime*.*/D]]
+  lappend groups "from RETIME" [list -from [get_pins -quiet u_retime*.*/CLK]]
+  lappend groups "to stage B copies" [list -to [get_pins -quiet {u_step_sequencer.part_*/D u_schedule_loader.part_*/D}]]
+  dict for {key ports} [port_buses {clk_step clk_ctrl VDD VSS}] {
+    lassign $key bus direction
+    if {$direction eq "input"} {
+      lappend groups "$bus (in)" [list -from $ports]
+    } else {
+      lappend groups "$bus (out)" [list -to $ports]
+    }
+  }
+  return $groups
 }

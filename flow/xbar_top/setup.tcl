@@ -106,3 +106,9 @@ set route_threads 8
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade
+# A grade other than release 1.0's reads its own settings last: make passes them as GRADE_SETTINGS.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
