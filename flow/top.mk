@@ -123,6 +123,46 @@ macro-power-case:
 	  echo "macro_power_low: failed on macro 3, as it should"; \
 	fi
 
+# Partition budgets against the top
+# The top's share of the period at every partition pin group, from the boundary report of its final
+# layout, must stay within the partition's budget in its sign-off configuration. The check must fail on
+# tests/cases/boundary_over_budget.rpt, where the top takes 655 ps of the global's 640 at tile_src.
+BOUNDARY_CONFIGS = $(foreach level,$(PARTITIONS),--config $(level)=$(call config,$(level)))
+
+.PHONY: boundary-budgets boundary-budgets-case
+boundary-budgets: $(BUILD)/xbar_top/final/xbar_top.def
+	$(PYTHON) scripts/boundary_budgets.py $(BUILD)/xbar_top/final/boundary.rpt $(BOUNDARY_CONFIGS)
+
+boundary-budgets-case:
+	@if $(PYTHON) scripts/boundary_budgets.py tests/cases/boundary_over_budget.rpt $(BOUNDARY_CONFIGS) \
+	    > $(BUILD)/boundary_case.log 2>&1; then \
+	  echo "boundary_over_budget: the check passed a share over the budget"; exit 1; \
+	elif ! grep -q "FAIL: xbar_global tile_src (input): the top takes 655.0 ps" $(BUILD)/boundary_case.log; then \
+	  echo "boundary_over_budget: the check failed, but not on tile_src"; cat $(BUILD)/boundary_case.log; exit 1; \
+	else \
+	  echo "boundary_over_budget: failed on tile_src, as it should"; \
+	fi
+
+# Hold buffers
+# Each level's final layout must keep its hold buffers under 10% of its logic cell area, fill and taps
+# left out, as the ECO's change budget does. The check must fail on tests/cases/hold_cells_heavy.def.
+.PHONY: hold-cells hold-cells-case
+hold-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def)
+	@status=0; for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/hold_cells.py $(BUILD)/$$level/final/$$level.def $(foreach lef,$(ECO_LEF),--lef $(lef)) \
+	    || status=1; \
+	done; exit $$status
+
+hold-cells-case:
+	@if $(PYTHON_EXE) scripts/hold_cells.py tests/cases/hold_cells_heavy.def $(foreach lef,$(ECO_LEF),--lef $(lef)) \
+	    > $(BUILD)/hold_cells_case.log 2>&1; then \
+	  echo "hold_cells_heavy: the check passed a layout over the limit"; exit 1; \
+	elif ! grep -q "FAIL: hold buffers take" $(BUILD)/hold_cells_case.log; then \
+	  echo "hold_cells_heavy: the check failed, but not on the hold share"; cat $(BUILD)/hold_cells_case.log; exit 1; \
+	else \
+	  echo "hold_cells_heavy: failed on the hold share, as it should"; \
+	fi
+
 # Sign-off of the top, after the partitions' own whole runs
 # The run takes the machine's sign-off lock, so that no two whole runs share its memory. Most of it
 # is the DRC windows, which SIGNOFF_JOBS runs side by side.

@@ -14,7 +14,7 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "tile_*"
 input_ns = [0.020, 0.640]
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -76,6 +76,6 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched during layout, and the RTL ties scan_out low and leaves scan_in unread"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

@@ -13,14 +13,14 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "cluster_*"
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.440]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "bcast_*"
-input_ns = [0.0, 0.340]
+input_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -35,7 +35,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "load_*"
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -45,8 +45,8 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.620]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -76,6 +76,6 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched during layout, and the RTL ties scan_out low and leaves scan_in unread"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

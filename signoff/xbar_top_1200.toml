@@ -127,7 +127,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched during layout, and the RTL ties the top's own scan_out bits low and leaves its scan_in bits unread"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

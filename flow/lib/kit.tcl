@@ -17,11 +17,16 @@ set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* D
 # where their weak drive would only slow the paths.
 set kit_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# A delay cell that hold repair puts at the far end of a long net can miss the transition limit. Where
+# the settings ask for it (repair_slew_after_hold), repair_design then rebuffers those nets.
 proc repair_hold {args} {
   global kit_hold_cells
   unset_dont_use [get_lib_cells $kit_hold_cells]
   repair_timing -hold {*}$args
   set_dont_use [get_lib_cells $kit_hold_cells]
+  if {[info exists ::repair_slew_after_hold] && $::repair_slew_after_hold} {
+    repair_design
+  }
 }
 
 proc read_physical_views {} {

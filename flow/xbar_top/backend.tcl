@@ -171,6 +171,7 @@ proc report_top_corner_timing {stage corners} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
   report_path_groups $dir/groups.rpt [lindex $corners 0] [top_path_groups]
+  report_boundary $dir/boundary.rpt 1
   report_design_area
   foreach corner $corners {
     puts "$stage $corner: setup [format %.1f [worst_slack -max -scene $corner]] ps,\

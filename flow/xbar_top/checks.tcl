@@ -106,13 +106,25 @@ proc report_top_timing {stage} {
 
 # The top's share of the period at the partition pins
 # For each partition and pin group, the latest arrival at its input pins and the period less the
-# earliest required time at its output pins, in the run mode at the slow corner. Before the tree is
-# built every register takes the clock edge at the same time, so these are the shares that the
-# partitions' port budgets must cover.
-proc report_boundary {file} {
+# earliest required time at its output pins, in the run mode at the slow corner, counted from the
+# mean clock arrival at the partition's registers, as its port budgets are. Before the tree is built
+# every clock edge is at time 0. Once it is built, the reference is the clock's late arrival at the
+# partition's clock pin plus the partition's own mean insertion delay, from its final layout's figures.
+proc report_boundary {file {tree_built 0}} {
+  global views_root
   set period [get_property [get_clocks clk_step] period]
+  # The required times count the setup uncertainty, which the partition's own check counts too.
+  set setup_uncertainty 30.0
   set shares {}
   foreach inst [get_cells -filter "ref_name == xbar_quadrant || ref_name == xbar_global"] {
+    set level [get_property $inst ref_name]
+    set reference 0.0
+    if {$tree_built} {
+      set stream [open $views_root/$level/final/timing.rpt]
+      regexp {clock_latency_mean_ps_slow (\S+)} [read $stream] -> insertion
+      close $stream
+      set reference [expr {[lindex [clock_arrival [get_pins [get_full_name $inst]/clk_step] clk_step slow] 1] + $insertion}]
+    }
     foreach pin [get_pins -of_objects $inst] {
       set port [get_property $pin lib_pin_name]
       if {$port eq "clk_step"} {
@@ -121,13 +133,13 @@ proc report_boundary {file} {
       set share ""
       if {[get_property $pin direction] eq "input"} {
         foreach path [find_timing_paths -to $pin -path_delay max -scenes slow] {
-          set share [get_property [lindex [get_property $path points] end] arrival]
+          set share [expr {[get_property [lindex [get_property $path points] end] arrival] - $reference}]
         }
       } else {
         foreach path [find_timing_paths -through $pin -path_delay max -scenes slow] {
           foreach point [get_property $path points] {
             if {[get_property $point pin] eq $pin} {
-              set share [expr {$period - [get_property $point required]}]
+              set share [expr {$period - ([get_property $point required] - $reference) - $setup_uncertainty}]
             }
           }
         }

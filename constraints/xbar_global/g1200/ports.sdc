@@ -22,7 +22,7 @@ set step_reference [at_mean_arrival clk_step]
 set_input_delay {*}$step_reference -min 20 [get_ports tile_src*]
 set_input_delay {*}$step_reference -max 640 [get_ports tile_src*]
 set_output_delay {*}$step_reference -min 0 [get_ports tile_dst*]
-set_output_delay {*}$step_reference -max 640 [get_ports tile_dst*]
+set_output_delay {*}$step_reference -max 650 [get_ports tile_dst*]
 
 # Global buses, to and from the top's RETIME registers in the channels beside the pins
 set_input_delay {*}$step_reference -min 0 [get_ports up_in*]

@@ -12,15 +12,15 @@ set step_reference [at_mean_arrival clk_step]
 # it, with a margin for routing, and the partition keeps the rest less 30 ps of uncertainty. The same
 # absolute budgets serve the shift mode.
 
-# Clusters: the top's 333.2 ps, its port buffer and the edge strip
+# Clusters: the top's 333.2 ps, its port buffer, the edge strip and the hold cells that the top adds there
 set_input_delay {*}$step_reference -min 0 [get_ports cluster_src*]
-set_input_delay {*}$step_reference -max 400 [get_ports cluster_src*]
+set_input_delay {*}$step_reference -max 470 [get_ports cluster_src*]
 set_output_delay {*}$step_reference -min 0 [get_ports cluster_dst*]
-set_output_delay {*}$step_reference -max 440 [get_ports cluster_dst*]
+set_output_delay {*}$step_reference -max 560 [get_ports cluster_dst*]
 
 # Global buses, from and to the top's RETIME registers in the channel beside the pins
 set_input_delay {*}$step_reference -min 0 [get_ports bcast_in*]
-set_input_delay {*}$step_reference -max 340 [get_ports bcast_in*]
+set_input_delay {*}$step_reference -max 370 [get_ports bcast_in*]
 set_output_delay {*}$step_reference -min 0 [get_ports up_out*]
 set_output_delay {*}$step_reference -max 300 [get_ports up_out*]
 
@@ -33,11 +33,11 @@ set_input_delay {*}$step_reference -max 440 $step_inputs
 # Load bus, from the top's stage B copies around the global
 set load_inputs [get_ports {load_valid load_beat* load_macro* load_step* load_data*}]
 set_input_delay {*}$step_reference -min 0 $load_inputs
-set_input_delay {*}$step_reference -max 480 $load_inputs
+set_input_delay {*}$step_reference -max 560 $load_inputs
 
 # Scan, from and to the scan pins on the top's north edge
 # scan_en is held low in the run and load modes, and is timed with this budget in the shift mode.
 set_input_delay {*}$step_reference -min 0 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$step_reference -max 600 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$step_reference -max 580 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$step_reference -min 0 [get_ports scan_out*]
-set_output_delay {*}$step_reference -max 600 [get_ports scan_out*]
+set_output_delay {*}$step_reference -max 620 [get_ports scan_out*]
