@@ -125,23 +125,30 @@ macro-power-case:
 
 # Partition budgets against the top
 # The top's share of the period at every partition pin group, from the boundary report of its final
-# layout, must stay within the partition's budget in its sign-off configuration. The check must fail on
-# tests/cases/boundary_over_budget.rpt, where the top takes 655 ps of the global's 640 at tile_src.
+# layout, must stay within the partition's budget in its sign-off configuration, and an input group's
+# earliest arrival must not come before its earliest budget. The check must fail on the two reports in
+# tests/cases: in one the top takes 655 ps of the global's 640 at tile_src, in the other it brings
+# tile_src 12 ps after the reference, before the global's earliest 40 ps. The cases are read against the
+# 1.2 GHz grade's configurations, whose budgets they are written for, in either grade.
 BOUNDARY_CONFIGS = $(foreach level,$(PARTITIONS),--config $(level)=$(call config,$(level)))
+BOUNDARY_CASE_CONFIGS = $(foreach level,$(PARTITIONS),--config $(level)=signoff/$(level)_1200.toml)
 
 .PHONY: boundary-budgets boundary-budgets-case
 boundary-budgets: $(BUILD)/xbar_top/final/xbar_top.def
 	$(PYTHON) scripts/boundary_budgets.py $(BUILD)/xbar_top/final/boundary.rpt $(BOUNDARY_CONFIGS)
 
 boundary-budgets-case:
-	@if $(PYTHON) scripts/boundary_budgets.py tests/cases/boundary_over_budget.rpt $(BOUNDARY_CONFIGS) \
-	    > $(BUILD)/boundary_case.log 2>&1; then \
-	  echo "boundary_over_budget: the check passed a share over the budget"; exit 1; \
-	elif ! grep -q "FAIL: xbar_global tile_src (input): the top takes 655.0 ps" $(BUILD)/boundary_case.log; then \
-	  echo "boundary_over_budget: the check failed, but not on tile_src"; cat $(BUILD)/boundary_case.log; exit 1; \
-	else \
-	  echo "boundary_over_budget: failed on tile_src, as it should"; \
-	fi
+	@for case in over_budget:"the top takes 655.0 ps" too_early:"the top brings it at 12.0 ps"; do \
+	  name=boundary_$${case%%:*}; expected=$${case#*:}; \
+	  if $(PYTHON) scripts/boundary_budgets.py tests/cases/$$name.rpt $(BOUNDARY_CASE_CONFIGS) \
+	      > $(BUILD)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a broken report"; exit 1; \
+	  elif ! grep -q "FAIL: xbar_global tile_src (input): $$expected" $(BUILD)/$$name.log; then \
+	    echo "$$name: the check failed, but not on tile_src"; cat $(BUILD)/$$name.log; exit 1; \
+	  else \
+	    echo "$$name: failed on tile_src, as it should"; \
+	  fi; \
+	done
 
 # Hold buffers
 # Each level's final layout must keep its hold buffers under 10% of its logic cell area, fill and taps

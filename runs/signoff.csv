@@ -44,6 +44,21 @@ xbar_quadrant,setup_slack_ns,0.156022
 xbar_quadrant,synth_cells,13592
 xbar_quadrant,timed_endpoints,18104
 xbar_quadrant,wire_length_um,206266
+xbar_quadrant_1200,bench_steps_per_cycle,1
+xbar_quadrant_1200,bench_workload_end_ns,24259
+xbar_quadrant_1200,bench_workload_start_ns,20259
+xbar_quadrant_1200,cell_area_um2,2980.44
+xbar_quadrant_1200,core_area_um2,23130.6
+xbar_quadrant_1200,die_area_um2,23792.5
+xbar_quadrant_1200,excepted_endpoints,0
+xbar_quadrant_1200,exceptions,1
+xbar_quadrant_1200,hold_slack_ns,0.007289
+xbar_quadrant_1200,period_ns,0.833
+xbar_quadrant_1200,power_mw,39.8788
+xbar_quadrant_1200,setup_slack_ns,0.046017
+xbar_quadrant_1200,synth_cells,13608
+xbar_quadrant_1200,timed_endpoints,18104
+xbar_quadrant_1200,wire_length_um,205455
 xbar_quadrant_b0,bench_steps_per_cycle,1
 xbar_quadrant_b0,bench_workload_end_ns,24259
 xbar_quadrant_b0,bench_workload_start_ns,20259

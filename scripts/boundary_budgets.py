@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """The top's share of the period at every partition pin group against the partition's port budget.
 
-Reads the top's boundary report (partition, pin group, direction, the top's share in ps) and each
-partition's sign-off configuration, whose [[timing.port]] entries hold the budgets. The first entry
-whose name pattern matches the group gives its budget. Fails where the top's share exceeds the budget,
-or where a group has no budget.
+Reads the top's boundary report (partition, pin group, direction, the top's share and the earliest
+arrival at an input group in ps) and each partition's sign-off configuration, whose [[timing.port]]
+entries hold the budgets. The first entry whose name pattern matches the group gives its budget. Fails
+where the top's share exceeds the latest budget, where an input group's earliest arrival is before its
+earliest budget, or where a group has no budget.
 """
 
 import argparse
@@ -25,11 +26,12 @@ def read_budgets(path):
 
 
 def budget_of(group, direction, budgets):
+    """Earliest and latest budget of a group, in ps"""
     for pattern, inputs, outputs in budgets:
         if fnmatch.fnmatchcase(group, pattern):
             bounds = inputs if direction == "input" else outputs
             if bounds is not None:
-                return 1000.0 * bounds[1]
+                return 1000.0 * bounds[0], 1000.0 * bounds[1]
     return None
 
 
@@ -51,23 +53,30 @@ def main():
         lines = report.read().splitlines()
     for line in lines[1:]:
         words = line.split()
-        if len(words) != 5:
+        if len(words) != 6:
             failures.append(f"unread line: {line}")
             continue
-        level, group, direction, share, pin = words
+        level, group, direction, share, earliest, pin = words
         share = float(share)
         rows += 1
         if level not in budgets:
             failures.append(f"{level} {group}: no configuration given")
             continue
-        budget = budget_of(group, direction, budgets[level])
-        if budget is None:
+        bounds = budget_of(group, direction, budgets[level])
+        if bounds is None:
             failures.append(f"{level} {group} ({direction}): no budget")
             continue
+        first, budget = bounds
         margin = budget - share
-        print(f"{level:14s} {group:14s} {direction:7s} top {share:7.1f}  budget {budget:6.1f}  margin {margin:7.1f}  {pin}")
+        line = f"{level:14s} {group:14s} {direction:7s} top {share:7.1f}  budget {budget:6.1f}  margin {margin:7.1f}"
+        if earliest != "-":
+            line += f"  earliest {float(earliest):6.1f} (at least {first:.1f})"
+        print(f"{line}  {pin}")
         if margin < 0:
             failures.append(f"{level} {group} ({direction}): the top takes {share:.1f} ps, over the budget of {budget:.1f}")
+        if earliest != "-" and float(earliest) < first:
+            failures.append(f"{level} {group} ({direction}): the top brings it at {float(earliest):.1f} ps, "
+                            f"before the earliest budget of {first:.1f}")
     if rows == 0:
         failures.append("no pin group read")
     for failure in failures:

@@ -95,6 +95,10 @@ step "the scan_en report fails on its broken cases" grade_make scan-enable-cases
 step "scan shift and four-state runs" grade_make verify
 step "floorplan checks and their cases" grade_make check-floorplan check-floorplan-cases check-top-floorplan-cases
 step "SLVT share" grade_make count-vt count-vt-case
+if [ -n "$grade" ]; then
+  step "hold buffers of every level and their case" grade_make hold-cells hold-cells-case
+  step "partition budgets against the top and their case" grade_make boundary-budgets boundary-budgets-case
+fi
 if [ -z "$grade" ]; then
   step "hand-off files of A0" make handoff
   step "hand-off files of B0" make handoff REVISION=B0

@@ -6,3 +6,11 @@
 # of g_shadow[2], up to 200 ps of transition against 75 (first layout of the grade). The nets are
 # rebuffered after every hold repair.
 set repair_slew_after_hold 1
+
+# Power grid
+# At 833 ps the global draws 41.1 mW on the workload, and release 1.0's grid dropped 1.09% on VDD and 1.18%
+# on VSS against the 1% share. The drop gathers in the channel between the pin edges of macros 4 and 5,
+# where the shadow registers of two macros sit (8.3 mV, against at most 3 mV elsewhere in the logic band).
+# M5 and M6 straps at half the pitch halve the way from any rail to a strap and to a supply pin.
+set rail_strap_pitch 2.7
+set pin_strap_pitch 5.4

@@ -62,6 +62,12 @@ set pin_groups [list \
   [list top 20.0 [expr {$die_width - 20.0}] \
     [concat [bus_bits scan_in 0 9] scan_en clk_step [bus_bits scan_out 0 9]] 2]]
 
+# Power grid
+# M5 straps every 5.4 um put every rail within 2.7 um of a strap and three pairs over each macro,
+# 16.72 um wide. M6 crosses them every 10.8 um.
+set rail_strap_pitch 5.4
+set pin_strap_pitch 10.8
+
 # Taps
 # The kit asks for a tap within 30 um of every cell along both wells; 25 um steps leave margin.
 set tap_distance 25

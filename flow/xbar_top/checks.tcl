@@ -109,21 +109,30 @@ proc report_top_timing {stage} {
 # earliest required time at its output pins, in the run mode at the slow corner, counted from the
 # mean clock arrival at the partition's registers, as its port budgets are. Before the tree is built
 # every clock edge is at time 0. Once it is built, the reference is the clock's late arrival at the
-# partition's clock pin plus the partition's own mean insertion delay, from its final layout's figures.
+# partition's clock pin plus the partition's own mean insertion delay, from its final layout's figures,
+# and the earliest arrival at each input group is given too, at the fast corner where it is loaded,
+# from the clock's early arrival at the pin plus the partition's mean insertion there.
 proc report_boundary {file {tree_built 0}} {
   global views_root
   set period [get_property [get_clocks clk_step] period]
   # The required times count the setup uncertainty, which the partition's own check counts too.
   set setup_uncertainty 30.0
+  set fast [expr {$tree_built && "fast" in $::loaded_corners}]
   set shares {}
   foreach inst [get_cells -filter "ref_name == xbar_quadrant || ref_name == xbar_global"] {
     set level [get_property $inst ref_name]
+    set clock_pin [get_pins [get_full_name $inst]/clk_step]
     set reference 0.0
     if {$tree_built} {
       set stream [open $views_root/$level/final/timing.rpt]
-      regexp {clock_latency_mean_ps_slow (\S+)} [read $stream] -> insertion
+      set figures [read $stream]
       close $stream
-      set reference [expr {[lindex [clock_arrival [get_pins [get_full_name $inst]/clk_step] clk_step slow] 1] + $insertion}]
+      regexp {clock_latency_mean_ps_slow (\S+)} $figures -> insertion
+      set reference [expr {[lindex [clock_arrival $clock_pin clk_step slow] 1] + $insertion}]
+      if {$fast} {
+        regexp {clock_latency_mean_ps_fast (\S+)} $figures -> insertion
+        set fast_reference [expr {[lindex [clock_arrival $clock_pin clk_step fast] 0] + $insertion}]
+      }
     }
     foreach pin [get_pins -of_objects $inst] {
       set port [get_property $pin lib_pin_name]
@@ -131,9 +140,15 @@ proc report_boundary {file {tree_built 0}} {
         continue
       }
       set share ""
+      set earliest ""
       if {[get_property $pin direction] eq "input"} {
         foreach path [find_timing_paths -to $pin -path_delay max -scenes slow] {
           set share [expr {[get_property [lindex [get_property $path points] end] arrival] - $reference}]
+        }
+        if {$fast} {
+          foreach path [find_timing_paths -to $pin -path_delay min -scenes fast] {
+            set earliest [expr {[get_property [lindex [get_property $path points] end] arrival] - $fast_reference}]
+          }
         }
       } else {
         foreach path [find_timing_paths -through $pin -path_delay max -scenes slow] {
@@ -148,16 +163,26 @@ proc report_boundary {file {tree_built 0}} {
         continue
       }
       set key [list [get_property $inst ref_name] [regsub {\[[0-9]+\]$} $port {}] [get_property $pin direction]]
-      if {![dict exists $shares $key] || $share > [lindex [dict get $shares $key] 0]} {
-        dict set shares $key [list $share [get_full_name $pin]]
+      if {![dict exists $shares $key]} {
+        dict set shares $key [list $share [get_full_name $pin] $earliest]
       }
+      lassign [dict get $shares $key] worst worst_pin first
+      if {$share > $worst} {
+        set worst $share
+        set worst_pin [get_full_name $pin]
+      }
+      if {$earliest ne "" && ($first eq "" || $earliest < $first)} {
+        set first $earliest
+      }
+      dict set shares $key [list $worst $worst_pin $first]
     }
   }
   set stream [open $file w]
-  puts $stream [format "%-14s %-14s %-7s %8s  %s" partition group pins top_ps "worst pin"]
+  puts $stream [format "%-14s %-14s %-7s %8s %11s  %s" partition group pins top_ps earliest_ps "worst pin"]
   foreach key [lsort [dict keys $shares]] {
-    lassign [dict get $shares $key] share pin
-    puts $stream [format "%-14s %-14s %-7s %8.1f  %s" {*}$key $share $pin]
+    lassign [dict get $shares $key] share pin earliest
+    set earliest [expr {$earliest eq "" ? "-" : [format %.1f $earliest]}]
+    puts $stream [format "%-14s %-14s %-7s %8.1f %11s  %s" {*}$key $share $earliest $pin]
   }
   close $stream
 }

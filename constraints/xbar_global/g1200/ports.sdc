@@ -16,10 +16,10 @@ set step_reference [at_mean_arrival clk_step]
 # The tile pins reach the top's west ports through the channel between the two west quadrants, about
 # 150 um of wire after the top's 416.5 ps. The path takes no register on the way (tile latency 5), so
 # the top's share is held by its repeaters and the global's by its IN and OUT registers at the pins.
-# The earliest input is the top's earliest arrival at FF less a margin: the top's first layout of the
-# grade brought tile_src at least 39 ps after this reference. Each bit fans out to the three datapaths'
-# IN registers, and with no input delay a hold buffer on the trunk would cost the setup of the others.
-set_input_delay {*}$step_reference -min 20 [get_ports tile_src*]
+# The earliest input is the top's earliest arrival at FF less a margin: the grade's top brings tile_src
+# at least 60 ps after the global's mean register clock. Each bit fans out to the three datapaths' IN
+# registers, and with no input delay a hold buffer on the trunk would cost the setup of the others.
+set_input_delay {*}$step_reference -min 40 [get_ports tile_src*]
 set_input_delay {*}$step_reference -max 640 [get_ports tile_src*]
 set_output_delay {*}$step_reference -min 0 [get_ports tile_dst*]
 set_output_delay {*}$step_reference -max 650 [get_ports tile_dst*]
