@@ -14,6 +14,21 @@ xbar_global,setup_slack_ns,0.124873
 xbar_global,synth_cells,16070
 xbar_global,timed_endpoints,19420
 xbar_global,wire_length_um,259802
+xbar_global_1200,bench_steps_per_cycle,1
+xbar_global_1200,bench_workload_end_ns,24259
+xbar_global_1200,bench_workload_start_ns,20259
+xbar_global_1200,cell_area_um2,3724.42
+xbar_global_1200,core_area_um2,24939.9
+xbar_global_1200,die_area_um2,25790.9
+xbar_global_1200,excepted_endpoints,0
+xbar_global_1200,exceptions,1
+xbar_global_1200,hold_slack_ns,0.006254
+xbar_global_1200,period_ns,0.833
+xbar_global_1200,power_mw,41.4443
+xbar_global_1200,setup_slack_ns,0.029193
+xbar_global_1200,synth_cells,16172
+xbar_global_1200,timed_endpoints,19420
+xbar_global_1200,wire_length_um,266524
 xbar_global_b0,bench_steps_per_cycle,1
 xbar_global_b0,bench_workload_end_ns,24259
 xbar_global_b0,bench_workload_start_ns,20259

@@ -322,6 +322,18 @@ proc report_corner_timing {stage corners} {
     puts $summary "clock_macro_min_ps_$corner [format %.1f $low]"
     puts $summary "clock_macro_max_ps_$corner [format %.1f $high]"
   }
+
+  # Reference of the port budgets
+  # The register that the constraints' at_mean_arrival takes, with its early and late arrival, which the
+  # port budgets count from: the top's boundary report measures its shares against them.
+  set reference [lindex [at_mean_arrival clk_step] end]
+  foreach corner $corners {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $reference}
+    if {[regexp {\(clk_step \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts $summary "clock_reference_early_ps_$corner [format %.1f $early]"
+      puts $summary "clock_reference_late_ps_$corner [format %.1f $late]"
+    }
+  }
   puts $summary "cell_area_um2 [format %.1f [design_cell_area]]"
   report_shift_mode $summary $dir $corners
   close $summary

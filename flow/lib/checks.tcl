@@ -101,3 +101,44 @@ proc check_supplies {power_net ground_net {legal 1}} {
   check_power_grid -net $ground_net {*}$options
   puts "check: supplies connected"
 }
+
+# Port buffers
+# Every port but the clocks must reach the design through one buffer of its own: the port's net
+# holds the port and that buffer alone. Repair may turn a port buffer into a delay cell or an
+# inverter, which serve as well. A port that does not switch needs none: an input that
+# nothing reads (the two low address bits of each AXI channel) or an output on a tie cell (the top's
+# own scan outputs until the chains are stitched).
+proc check_port_buffers {clock_ports} {
+  set faults {}
+  set buffered 0
+  set quiet 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] == 0 && [$bterm getIoType] eq "INPUT"} {
+      incr quiet
+      continue
+    }
+    set master [[[lindex $terms 0] getInst] getMaster]
+    if {[llength $terms] == 1 && [string match TIE* [$master getName]]} {
+      incr quiet
+      continue
+    }
+    set buffer 0
+    foreach kind {BUF* HB* INV*} {
+      set buffer [expr {$buffer || [string match $kind [$master getName]]}]
+    }
+    if {[llength $terms] != 1 || !$buffer} {
+      lappend faults "[$bterm getName] ([llength $terms] pins on its net)"
+    } else {
+      incr buffered
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] ports without a buffer of their own, first [lindex $faults 0]"
+  }
+  puts "check: $buffered ports with a buffer of their own, $quiet that do not switch"
+}

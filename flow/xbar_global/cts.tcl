@@ -37,7 +37,7 @@ report_corner_timing cts_tree $timing_corners
 # Repair at both corners
 set_macro_hold_margin $macro_master $hold_uncertainty $macro_hold_margin
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement

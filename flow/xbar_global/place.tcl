@@ -26,7 +26,7 @@ repair_design
 # Setup repair
 # Both modes: the run mode's paths at the run clock, and in the shift mode scan_en into over 2,000
 # scan flops, six macro write gates and the clock gates' test enables at the shift clock.
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 
 # Legal placement
 detailed_placement

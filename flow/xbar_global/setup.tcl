@@ -88,6 +88,10 @@ set port_buffer BUFx2_ASAP7_75t_L
 # less congestion.
 set place_density 0.60
 
+# Setup repair
+# Options of every setup repair from placement to global route.
+set setup_repair_options {}
+
 # Clock tree
 # LVT buffers, the largest at the root. The platform prices clock wires at 51 ohm/um, where M5,
 # on which the trunks run with M4 and M6, has 19.

@@ -19,7 +19,7 @@ report_corner_timing groute_first $timing_corners
 
 # Repair on global-route parasitics
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -28,5 +28,7 @@ global_route -congestion_report_file $build_dir/groute/congestion.rpt
 estimate_parasitics -global_routing
 check_endpoints $build_dir/groute/endpoints.rpt
 check_supplies VDD VSS
+# Every port must keep a buffer once the last repair is done, and setup repair can take one out.
+check_port_buffers clk_step
 report_corner_timing groute $timing_corners
 save_stage groute

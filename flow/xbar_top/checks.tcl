@@ -38,42 +38,6 @@ proc check_top_endpoints {report} {
     $unread inputs that nothing reads)"
 }
 
-# Port buffers
-# Every port but the two clocks must reach the design through one buffer of its own: the port's net
-# holds the port and that buffer alone. A port that does not switch needs none: an input that
-# nothing reads (the two low address bits of each AXI channel) or an output on a tie cell (the top's
-# own scan outputs until the chains are stitched).
-proc check_port_buffers {clock_ports} {
-  set faults {}
-  set buffered 0
-  set quiet 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-      continue
-    }
-    set terms [$net getITerms]
-    if {[llength $terms] == 0 && [$bterm getIoType] eq "INPUT"} {
-      incr quiet
-      continue
-    }
-    set master [[[lindex $terms 0] getInst] getMaster]
-    if {[llength $terms] == 1 && [string match TIE* [$master getName]]} {
-      incr quiet
-      continue
-    }
-    if {[llength $terms] != 1 || ![string match BUF* [$master getName]]} {
-      lappend faults "[$bterm getName] ([llength $terms] pins on its net)"
-    } else {
-      incr buffered
-    }
-  }
-  if {[llength $faults] > 0} {
-    error "[llength $faults] ports without a buffer of their own, first [lindex $faults 0]"
-  }
-  puts "check: $buffered ports with a buffer of their own, $quiet that do not switch"
-}
-
 # Setup timing of the top at the slow corner
 # As in the partitions, with the derates and uncertainty of the constraints, and the partitions
 # timed by their slow views: the run mode's figures with its count of failing ends, then the shift
@@ -108,10 +72,11 @@ proc report_top_timing {stage} {
 # For each partition and pin group, the latest arrival at its input pins and the period less the
 # earliest required time at its output pins, in the run mode at the slow corner, counted from the
 # mean clock arrival at the partition's registers, as its port budgets are. Before the tree is built
-# every clock edge is at time 0. Once it is built, the reference is the clock's late arrival at the
-# partition's clock pin plus the partition's own mean insertion delay, from its final layout's figures,
-# and the earliest arrival at each input group is given too, at the fast corner where it is loaded,
-# from the clock's early arrival at the pin plus the partition's mean insertion there.
+# every clock edge is at time 0. Once it is built, the reference is the clock's arrival at the
+# partition's clock pin plus the arrival at the partition's own reference register, from its final
+# layout's figures: the late arrivals for the inputs, which launch from it, and the early ones for the
+# outputs, which are captured against it, as in the partition's own checks. The earliest arrival at
+# each input group is given too, at the fast corner where it is loaded, against the early arrivals there.
 proc report_boundary {file {tree_built 0}} {
   global views_root
   set period [get_property [get_clocks clk_step] period]
@@ -123,14 +88,20 @@ proc report_boundary {file {tree_built 0}} {
     set level [get_property $inst ref_name]
     set clock_pin [get_pins [get_full_name $inst]/clk_step]
     set reference 0.0
+    set output_reference 0.0
     if {$tree_built} {
       set stream [open $views_root/$level/final/timing.rpt]
       set figures [read $stream]
       close $stream
-      regexp {clock_latency_mean_ps_slow (\S+)} $figures -> insertion
-      set reference [expr {[lindex [clock_arrival $clock_pin clk_step slow] 1] + $insertion}]
+      if {![regexp {clock_reference_late_ps_slow (\S+)} $figures -> insertion]} {
+        error "boundary: no clock reference in the $level figures"
+      }
+      set arrival [clock_arrival $clock_pin clk_step slow]
+      set reference [expr {[lindex $arrival 1] + $insertion}]
+      regexp {clock_reference_early_ps_slow (\S+)} $figures -> insertion
+      set output_reference [expr {[lindex $arrival 0] + $insertion}]
       if {$fast} {
-        regexp {clock_latency_mean_ps_fast (\S+)} $figures -> insertion
+        regexp {clock_reference_early_ps_fast (\S+)} $figures -> insertion
         set fast_reference [expr {[lindex [clock_arrival $clock_pin clk_step fast] 0] + $insertion}]
       }
     }
@@ -154,7 +125,7 @@ proc report_boundary {file {tree_built 0}} {
         foreach path [find_timing_paths -through $pin -path_delay max -scenes slow] {
           foreach point [get_property $path points] {
             if {[get_property $point pin] eq $pin} {
-              set share [expr {$period - ([get_property $point required] - $reference) - $setup_uncertainty}]
+              set share [expr {$period - ([get_property $point required] - $output_reference) - $setup_uncertainty}]
             }
           }
         }
