@@ -9,8 +9,8 @@ synth = "build/g1200/xbar_top/synth/xbar_top.v"
 def = "build/g1200/xbar_top/final/xbar_top.def"
 gds = "build/g1200/xbar_top/final/xbar_top.gds"
 
-# Port budgets beyond the specification's, as shares of the 1.2 GHz grade's periods: step control at 40% and
-# scan at 30% of clk_step, as in the 1.0 GHz grade, and every interface in shift mode with its run-mode budget
+# Port budgets beyond the specification's: step control at 40% of the period and scan at 30% of clk_step's,
+# 249.9 ps on either clock, as in the 1.0 GHz grade, and every interface in shift mode with its run-mode budget
 [[timing.port]]
 name = "step_*"
 modes = ["run", "load"]
@@ -25,8 +25,8 @@ input_pct = [0.0, 40.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["run", "load"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_ns = [0.0, 0.2499]
+output_ns = [0.0, 0.2499]
 
 [[timing.port]]
 name = "step_*"

@@ -250,3 +250,49 @@ proc check_top_rows_filled {} {
   }
   puts "check: [llength [$block getRows]] row pieces filled"
 }
+
+# Hold repair on the routed top
+# The route's wires are extracted, written and read back, as the final figures are. The new delay
+# cells are legalized with every other cell locked, and the nets of changed cells routed again.
+proc repair_routed_hold {margin} {
+  global build_dir design min_routing_layer max_routing_layer clock_routing_layers routing_adjustment
+  read_top_constraints 1
+  extract_parasitics
+  write_spef $build_dir/final/route.spef
+  read_spef $build_dir/final/route.spef
+  remove_fillers
+  set start [cell_snapshot]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -start_incremental
+  repair_hold -hold_margin $margin -hold_missed_only -skip_cell_moves
+
+  # Repair can leave a few ends short of the margin (RSZ-0064): each gets a delay cell at its own pin.
+  set count 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    insert_buffer -load_pins [list $pin] -buffer_cell $::route_hold_cell \
+      -buffer_name hold_route_$count -net_name hold_route_net_$count
+    incr count
+  }
+  puts "route hold: $count ends took a delay cell at their pin"
+  place_changed_cells $start
+  set changes [cell_changes $start]
+  report_cell_changes $changes [dict size $start] $build_dir/final/route_hold.rpt
+  set nets [changed_nets $changes]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  if {[llength $nets] > 0} {
+    set_thread_count $::route_threads
+    detailed_route -output_drc $build_dir/final/route_hold_drc.rpt \
+      -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  }
+  puts "route hold: [llength $nets] nets routed again"
+  check_wiring
+}

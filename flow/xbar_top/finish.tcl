@@ -6,8 +6,16 @@ source $block_dir/checks.tcl
 source $block_dir/setup.tcl
 source $block_dir/partitions.tcl
 source $block_dir/backend.tcl
+source $block_dir/../lib/eco.tcl
 
 open_top_corner_stage route $timing_corners
+
+# Hold on the route's extraction
+# Where the settings give a margin, the ends that miss it on the extracted wires get delay cells, and
+# only their nets are routed again.
+if {$route_hold_margin ne ""} {
+  repair_routed_hold $route_hold_margin
+}
 
 # Fill
 # Plain fillers only: decap cells put in after routing can break spacing to the wires.

@@ -97,6 +97,8 @@ set clock_align_limit 40
 
 # Hold
 set hold_margin 5
+# No hold repair after routing unless a margin is given here.
+set route_hold_margin ""
 
 # Routing
 # Global routing keeps a quarter of every layer's tracks in hand for detailed routing, as the kit's
