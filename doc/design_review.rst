@@ -194,3 +194,59 @@ test or run exists.
        their branch ahead of the registers emptied those leaves. That step now removes every tree buffer that
        it leaves driving nothing.
      - the clock tree stage's log (buffers removed) and a count of undriven tree buffers in the final netlists
+
+The 1.2 GHz grade
+-----------------
+
+The grade's plan and limits were reviewed in the same way against the release 1.0 figures, before its first
+layout. These rows cover its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 34 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 833 ps every register-to-register path of the top loses the full 167 ps. The step reset fan-out to
+       the stage B copies had +149 ps at placement at 1.0 GHz, so about -18 ps placed and -71 ps routed at
+       833 ps, worse than the tile path. ``RETIME`` falls from 224 to 57 ps before its hold cells, and the
+       crossings between ``clk_ctrl`` and ``clk_step`` lose 167 ps against 55 ps of uncertainty.
+     - serious
+     - The top's east-west control paths, ``RETIME`` and the crossings are listed as causes and closed within
+       the existing pipeline depths by placement, repair and Vt. The grade's run record gives each path
+       group's worst path, placed and routed, against release 1.0's.
+     - the top's path groups at placement and after routing in every grade run (``groups.rpt``), recorded in
+       runs/g1200_closure.rst, and the top's sign-off and flat timing of the grade
+   * - G2
+     - With 600 ps partition budgets a partition keeps 233 ps of 833. The global's worst port path uses 245
+       ps, so it fails by about 12 ps while its select trees keep about +88 ps, and SLVT on the trees would
+       not touch it.
+     - serious
+     - The partition budgets are derived from the top's measured share at each pin group on the grade's
+       routed top (specification, The 1.2 GHz grade, Partition budgets), and the top's share is checked
+       against them.
+     - ``make boundary-budgets`` (fails on its two cases), the partitions' grade sign-off runs
+   * - G3
+     - The 1.0 GHz tile budget assumes about 0.7 ps/um, but placement measured 232 ps to the global's pin (1.35
+       ps/um). The documented method gives the global 281 ps where flat timing leaves it at most 154 ps, and
+       sign-off judges each level alone, so the miss shows only at the top.
+     - serious
+     - The global's tile budget comes from the measured arrival (640 ps in, 650 out). The global takes its
+       part with ``IN`` and ``OUT`` registers at the tile pins, the top with its channel repeaters, and the
+       earliest input (40 ps) is derived from the top's measured earliest arrival.
+     - flat timing of the grade in every mode, ``make boundary-budgets``
+   * - G4
+     - The locked top budgets of 333 and 458 ps are below 40% and 55% of 833 ps (333.2 and 458.15 ps).
+     - minor
+     - The locked limits give the top's budgets as shares of the port's clock period, and the grade's
+       constraints compute them from the same shares.
+     - the top's grade sign-off (``sdc`` check)
+   * - G5
+     - B0 signed the quadrant off at +146.4 ps, which gives -20.6 ps at 833 ps, not -11.
+     - minor
+     - The plan quotes -21 ps.
+     - the grade's first placed timing in runs/g1200_closure.rst

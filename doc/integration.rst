@@ -131,3 +131,50 @@ The figures that each revision was signed off with are in the README's table of 
 made them in ``runs/``. In both revisions the models carry the setup and hold arcs of ``scan_en`` against
 ``clk_step``; the chip times them in its own shift mode at the 10 ns shift clock, as the block's shift mode
 does.
+
+Speed grades
+============
+
+The exchange comes in two grades of the same block: release 1.0's, with ``clk_step`` at 1.0 GHz, and the
+1.2 GHz grade, with ``clk_step`` at 833 ps and ``clk_ctrl`` at 1666 ps. Both have the same function, ports,
+latencies in step-cycles, outline, pin positions, layers and supply pins, so the chip's floorplan, its
+compiled schedules and its connection to the block serve either one. What differs is the layout inside the
+block and the timing the chip must give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - 1.0 GHz (release 1.0, A0 and B0)
+     - 1.2 GHz grade
+   * - Hand-off
+     - ``make handoff`` (``REVISION=B0`` for B0), in ``build/handoff/REVISION``
+     - ``make handoff GRADE=1200``, in ``build/g1200/handoff``
+   * - Clocks
+     - ``clk_step`` 1000 ps, ``clk_ctrl`` 2000 ps
+     - ``clk_step`` 833 ps, ``clk_ctrl`` 1666 ps; shift at 10 ns in both
+   * - Port budgets in and out
+     - clusters 400, tile 500, trace 550, AXI4-Lite 900 ps
+     - the same shares of the period: clusters and step control 333.2, tile 416.5, trace 458.15, AXI4-Lite
+       749.7, scan 249.9 ps
+   * - Resets
+     - ``rst_step_n`` 8 ``clk_step`` cycles, ``rst_ctrl_n`` 4 ``clk_ctrl`` cycles
+     - the same counts of cycles
+   * - Hold uncertainty, data transition
+     - A0 6 ps and 100 ps, B0 10 ps and 75 ps
+     - 10 ps and 75 ps
+   * - Clock pin skew between the two clocks
+     - within 25 ps
+     - within 25 ps
+   * - Constraints
+     - ``run.sdc``, ``load.sdc``, ``shift.sdc`` (B0 adds ``b0/limits.sdc``)
+     - ``g1200/run.sdc``, ``g1200/load.sdc``, ``g1200/shift.sdc``, which read ``clocks.sdc`` and
+       ``drivers.sdc`` from the folder above them
+   * - Static IR drop inside the block
+     - under 1% with a source on every M7 strap
+     - the same, at the grade's power
+
+The two grades are two separate layouts: a chip takes the GDS, abstract, models and netlist of the grade that
+it builds, never a mix. The insertion delay of the 1.2 GHz grade's models differs from release 1.0's, so the
+chip's clock tree must be balanced against the models of the grade it uses.

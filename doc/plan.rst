@@ -804,3 +804,248 @@ routed again, so the floorplan, macros, pins and clock trees stay as they are. T
 block, and its B0 layout serves all four placements. The top's ECO times each partition by its B0 views, and the
 B0 flat timing checks every copy. B0 changes no RTL and no test, so the bench and the equivalence checks of A0
 hold for it unchanged.
+
+The 1.2 GHz grade
+=================
+
+The chip's next product takes a faster grade of the same exchange, with ``clk_step`` at 1.2 GHz (833 ps),
+which gives 20% more emulation steps per second. To the chip it is the same block: the same function and
+ports, the same latencies in step-cycles (local 2, quadrant to quadrant 8, tile paths 5 and 2, trace exactly
+2), so that the compiler's schedules run unchanged on either grade, the same outlines and pin sides, and the
+same layers. The RTL is release 1.0's, and the testbench is the one that release 1.0 was signed off with. The
+grade is built to the revised fast-corner guidance from its first layout, so it has one revision and no ECO.
+``make GRADE=1200`` builds it into its own build folder from ``constraints/LEVEL/g1200/``, the layout
+settings in ``flow/LEVEL/g1200.tcl`` and the sign-off configurations ``signoff/LEVEL_1200.toml``.
+
+Clocks and limits
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz grade (release 1.0)
+     - 1.2 GHz grade
+   * - ``clk_step``
+     - 1000 ps
+     - 833 ps
+   * - ``clk_ctrl``, divided by 2 and synchronous
+     - 2000 ps
+     - 1666 ps
+   * - Scan shift, both clocks
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 30 and 6 ps (B0: 30 and 10)
+     - 30 and 10 ps
+   * - Between the two clocks, on top
+     - 25 ps
+     - 25 ps
+   * - Data and clock transition
+     - 100 and 60 ps (B0: 75 and 60)
+     - 75 and 60 ps
+   * - ``rst_step_n`` and ``rst_ctrl_n`` to their synchronizers
+     - 1000 and 2000 ps
+     - 833 and 1666 ps
+   * - SLVT, IR drop per level, cells, outline
+     - as locked
+     - the same
+
+The layout repairs to 70 ps of data transition and to the grade's 10 ps of hold uncertainty with the flow's
+5 ps hold margin on top, as A0 did for B0.
+
+Top port budgets
+----------------
+
+Every budget keeps its share of the period, because the chip splits each cycle between the exchange and its
+neighbours in the same proportion at either grade. Step control keeps release 1.0's 40% and the scan ports
+their 30%. In the shift mode every port keeps the same budget in ps.
+
+.. list-table:: Top port budgets, in and out
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Ports
+     - Share
+     - Budget (ps)
+     - Clock
+   * - ``cluster_src``, ``cluster_dst``
+     - 40%
+     - 333.2
+     - ``clk_step``
+   * - ``tile_src``, ``tile_dst``
+     - 50%
+     - 416.5
+     - ``clk_step``
+   * - ``trace_in``, ``trace_out``
+     - 55%
+     - 458.15
+     - ``clk_step``
+   * - ``step_run``, ``step_restart``, ``step_index``, ``load_mode``
+     - 40%
+     - 333.2
+     - ``clk_step``
+   * - ``s_axi_*``
+     - 45%
+     - 749.7
+     - ``clk_ctrl`` (1666 ps)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 30%
+     - 249.9
+     - ``clk_step``, bit 57 on ``clk_ctrl``
+
+Partition budgets
+-----------------
+
+At 1.0 GHz the partition budgets were estimated from an assumed wire rate of about 0.7 ps/um. The top's
+placement then measured twice that on the tile path (232 ps for the 150 um to the global's pin). Read
+against release 1.0's B0 sign-off, 167 ps less period takes the quadrant from +146.4 ps to about -21 ps and
+the global from +124.9 ps to about -42 ps, and both worst paths are port paths held to the 1.0 GHz budgets
+of 600 ps, which leave a partition 203 ps of 833 after uncertainty. The select trees themselves keep about
++133 and +88 ps. The grade's budgets are therefore taken from the top
+itself. Each stage of the top writes ``boundary.rpt``, the top's share of the period at every partition pin
+group: the latest arrival at an input pin, or the period less the earliest required time at an output pin,
+both counted from the mean clock arrival at the partition's own registers, which is where the partition's
+budgets count from. Each budget is the top's share on the grade's routed top plus a margin, and the partition
+keeps the rest less 30 ps of uncertainty. ``make boundary-budgets`` holds the top's final shares to the
+partitions' configurations.
+
+.. list-table:: Partition budgets of the 1.2 GHz grade (ps)
+   :header-rows: 1
+   :widths: 30 14 16 12 14 14
+
+   * - Pins
+     - Top's share
+     - Budget
+     - Partition keeps
+     - Partition's slack
+     - Top's earliest
+   * - quadrant ``cluster_src``
+     - 427
+     - 470
+     - 333
+     - 77
+     - 11
+   * - quadrant ``cluster_dst``
+     - 479
+     - 560
+     - 243
+     - 86
+     -
+   * - quadrant ``bcast_in``
+     - 325
+     - 370
+     - 433
+     - 202
+     - 33
+   * - quadrant ``up_out``
+     - 151
+     - 300
+     - 503
+     - 283
+     -
+   * - quadrant ``step_*``, ``rst_step_n``
+     - 410
+     - 440
+     - 363
+     - 84
+     - 25
+   * - quadrant ``load_*``
+     - 419
+     - 560
+     - 243
+     - 43
+     - 27
+   * - quadrant ``scan_in``, ``scan_out``
+     - 540, 524
+     - 580, 620
+     - 223, 183
+     - 35, 35
+     - 99
+   * - global ``tile_src``
+     - 583
+     - 640 (earliest 40)
+     - 163
+     - 33
+     - 74
+   * - global ``tile_dst``
+     - 594
+     - 650
+     - 153
+     - 24
+     -
+   * - global ``bcast_west``, ``bcast_east``
+     - 174
+     - 300
+     - 503
+     - 286
+     -
+   * - global ``up_in``
+     - 172
+     - 220
+     - 583
+     - 344
+     - 28
+   * - global ``step_*``, ``load_*``, ``rst_step_n``
+     - 123
+     - 200
+     - 603
+     - 362
+     - 35
+   * - global ``scan_in``, ``scan_out``
+     - 316, 293
+     - 400
+     - 403
+     - 57
+     - 14
+
+The top's shares and earliest arrivals come from its final layout at commit ce6eb3f (``make GRADE=1200
+boundary-budgets``), the partitions' slack from their own final stages, at SS on the flow's extraction. The
+top's share counts from the partition's reference register as the partition's own check does: its late
+clock for inputs, its early clock for outputs, and its early clock at FF for the earliest arrival. The
+cluster shares include the hold buffers that the top puts between the port buffer and the partition pin.
+
+The tile path takes no register between the west edge and the global (tile latency 5), and the global's ``IN``
+and ``OUT`` registers have three copies of each bit, one per datapath, so the path has 833 - 416.5 - 30 = 386.5
+ps for the top's channel wire and the global's fan-out together. At 1.0 GHz the global kept 370 ps of its 600
+ps budget and used about 245 ps of it. The grade gives the global 163 ps in and 153 ps out, and the global meets
+them with its ``IN`` and ``OUT`` registers pulled to the tile pins by the tighter budget: its tile input went
+from +126.8 ps at 1.0 GHz to +32.8 ps here. The top takes the rest with its repeaters in the channel: it
+repairs the whole path through the global's timing view once the tree is built, which brought its share down
+from 667 ps at its first placement (ideal clocks) to 583 ps routed. The earliest tile input of 40 ps lets the
+global keep its hold without a delay cell on the fan-out trunk, which would cost the setup of the other two
+copies. The grade's top brings ``tile_src`` at least 74 ps after the global's reference register at FF.
+
+Hold and repair
+---------------
+
+Hold is repaired to 10 ps from the first layout, with delay cells, at both corners, and with the flow's 5 ps
+margin on top. The grade's own layout settings are few:
+
+* In the global, delay cells on the macro read data ahead of the shadow registers left transitions of up to
+  200 ps, so every hold repair there is followed by a transition repair. Its setup repair takes no buffer out,
+  because it had removed two port buffers, and its hold repair keeps 8 ps in hand, since sign-off read 5 ps
+  less hold than the flow's global route.
+* At the top, sign-off's extraction brings the clock to a partition pin up to 10 ps later at FF than the
+  layout's own, and its reference register for the port budgets may differ from the layout's by a few ps, so
+  a cluster input with no delay cell can lose 8 ps between the layout and sign-off. Once routed, the top
+  therefore repairs every end with less than 10 ps of hold on the extracted wires, and routes the nets of
+  the new delay cells again.
+
+Hold buffers stay under 10% of each level's logic cell area (``make hold-cells``). The top is the tightest,
+because its tree is as deep as the partitions' insertion (about 300 ps at FF), so 5% of derate each way
+leaves some 30 ps between the reference register of the port budgets and a trace or cluster register, which
+the port inputs' paths must fill.
+
+IR drop
+-------
+
+The drop of a level scales with its power, which at the same activity per step rises with the clock, about
+20%. Release 1.0's B0 drops (quadrant 0.50%, global 0.93%, top 0.61%) thus become about 0.60%, 1.12% and
+0.73%, and the global's 1% share does not hold on release 1.0's grid: the global drew 41.1 mW at 833 ps and
+dropped 1.18%, most of it in the channel between macros 4 and 5, where the shadow registers of two macros
+sit. The grade's global runs its M5 straps at 2.7 um and its M6 straps at 5.4 um, half release 1.0's pitch,
+which doubles the supply pin shapes that the top's M7 straps join (58 a net) and took the drop to 0.37%. The
+quadrant keeps its grid, with 0.60%, and each level's drop is measured by its sign-off on the workload run at
+833 ps.

@@ -1,6 +1,8 @@
 # Daet-XBAR
 
-Daet-XBAR is the scheduled net-exchange crossbar of an emulator compute chip, built on ASAP7 for 1.0 GHz.
+Daet-XBAR is the scheduled net-exchange crossbar of an emulator compute chip, built on ASAP7 in two speed
+grades: release 1.0 at 1.0 GHz and the 1.2 GHz grade (release 1.1), the same block with its step clock at
+833 ps.
 Every step, each of its destination bits takes one source bit, as a compiled schedule in 30 on-chip
 schedule memories says, so that the 32 emulation clusters and the tile network exchange their bits at a
 fixed latency with one step completed every cycle. The design has three levels: a quadrant partition
@@ -15,6 +17,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
+
+Release 1.1 adds the 1.2 GHz grade: the same RTL, function, ports, latencies in step-cycles, outlines, pin
+sides and layers, with `clk_step` at 833 ps and `clk_ctrl` at 1666 ps, built with `GRADE=1200` into its own
+build folder from `constraints/LEVEL/g1200/`, `flow/LEVEL/g1200.tcl` and the sign-off configurations
+`signoff/LEVEL_1200.toml`, which include the grade's locked limits. It is built to the revised fast-corner
+guidance (10 ps of hold uncertainty, 75 ps of data transition) from its first layout and has one revision.
+Its partition budgets are derived from the top's measured arrivals (doc/plan.rst, The 1.2 GHz grade), and the
+runs that closed it are in runs/g1200_closure.rst. The grade's column below comes from GRADE_SOURCE.
 
 Release 1.0. Both revisions are signed off. One `make signoff` run from a clean checkout of the release
 commit b7a8618, with an empty build folder, built every level to GDS, ran the B0 ECO, and ended in SIGNOFF
