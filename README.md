@@ -24,7 +24,7 @@ build folder from `constraints/LEVEL/g1200/`, `flow/LEVEL/g1200.tcl` and the sig
 `signoff/LEVEL_1200.toml`, which include the grade's locked limits. It is built to the revised fast-corner
 guidance (10 ps of hold uncertainty, 75 ps of data transition) from its first layout and has one revision.
 Its partition budgets are derived from the top's measured arrivals (doc/plan.rst, The 1.2 GHz grade), and the
-runs that closed it are in runs/g1200_closure.rst. The grade's column below comes from GRADE_SOURCE.
+runs that closed it are in runs/g1200_closure.rst. The grade's whole sign-off from a clean checkout of the release commit is recorded in runs/release_1_1.rst.
 
 Release 1.0. Both revisions are signed off. One `make signoff` run from a clean checkout of the release
 commit b7a8618, with an empty build folder, built every level to GDS, ran the B0 ECO, and ended in SIGNOFF
