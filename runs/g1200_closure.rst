@@ -54,9 +54,9 @@ Run           Change                                                  quadrant  
 ============  ======================================================  ===============  ===============  ===============
 1 (07437c2)   first budgets, release 1.0's settings                   +25.5 / +6.4     +6.0 / -3.0      +30.7 / +6.6
 2             global ``tile_src`` earliest 20 ps                      +25.5 / +6.4     +12.5 / +6.6     +28.1 / +4.0
-3             budgets from the routed top, transition repair after   +34.9 / +5.3     +18.3 / +7.1     +35.2 / +0.9
+3             budgets from the routed top, transition repair after    +34.9 / +5.3     +18.3 / +7.1     +35.2 / +0.9
               hold in the global
-4 (8a3de77)   quadrant load 560, ``cluster_dst`` 560, ``scan_out``   +34.5 / +7.5     +18.3 / +7.1     +18.0 / +4.5
+4 (8a3de77)   quadrant load 560, ``cluster_dst`` 560, ``scan_out``    +34.5 / +7.5     +18.3 / +7.1     +18.0 / +4.5
               620
 5             global grid at half the strap pitch                     +34.5 / +7.5     +16.3 / +1.2     +25.7 / +5.0
 6 (96b3134)   global ``tile_src`` earliest 40 ps                      +34.5 / +7.5     +28.5 / +3.4     +41.8 / +3.9
@@ -185,24 +185,27 @@ worst hold at FF on its final extraction is +9.5 ps, with hold buffers at 8.91%.
 Final layouts
 -------------
 
-The layouts of commit ce6eb3f: the partitions of run 7 and the top of run 16, which is run 15 with a BUFx2 in
-place of the HB2 at the two ends, since sign-off's electrical check found the HB2 driving the quadrant pin at
-86 ps of transition. The partitions' figures are from their whole sign-off runs (SIGNOFF PASS), the top's from
-sign-off's slack, electrical, clock and constraint checks on the same layout (all passed) and from flat
-timing, with the top's and the quadrant's own extraction and sign-off's for the global:
+The layouts of the release commit e32c7e4: the partitions of run 7 and the top of run 16, which is run 15 with
+a BUFx2 in place of the HB2 at the two ends, since sign-off's electrical check found the HB2 driving the
+quadrant pin at 86 ps of transition. The figures are from the whole sign-off runs of the clean checkout's
+``make signoff GRADE=1200`` (runs/release_1_1.rst), all three SIGNOFF PASS, and flat timing on their
+extraction:
 
 =================================  =================  =================  =================
 Figure                             ``xbar_quadrant``  ``xbar_global``    ``xbar_top``
 =================================  =================  =================  =================
-Setup at SS                        +46.0 ps           +29.2 ps           flat +16.6 ps
-Hold at FF                         +7.3 ps            +6.3 ps            flat +6.3 ps
-IR drop                            0.60%              0.37%
-Power, workload at 833 ps          39.9 mW            41.4 mW
+Setup at SS                        +46.0 ps           +29.2 ps           +23.5 ps, flat +19.4 ps
+Hold at FF                         +7.3 ps            +6.3 ps            +8.5 ps, flat +6.3 ps
+IR drop                            0.60%              0.37%              0.73%
+Power, workload at 833 ps          39.9 mW            41.4 mW            215.6 mW in all
 Hold buffers, of logic cell area   3.03%              2.90%              8.91%
 SLVT, placed                       4.7%               0.3%               1.3%
-Port skew, clock slew              12.1 ps, 32.4 ps   16.3 ps, 33.3 ps
+Port skew, clock slew              12.1 ps, 32.4 ps   16.3 ps, 33.3 ps   17.6 ps, 34.1 ps
 Macros, per macro (workload)       3.39 to 3.58 mW    3.40 to 3.65 mW
 =================================  =================  =================  =================
 
-The whole sign-off of the top, flat timing of every mode on sign-off's extraction, and the rest of the
-project's checks ran in the release run from a clean checkout (runs/release_1_1.rst).
+What limits each level: the quadrant's worst setup path is a scan input into the first register of a chain (its
+budget of 580 ps leaves the quadrant 223), the global's the tile input into the ``IN`` registers of its three
+datapaths, and the top's a trace input into ``trace_mid`` behind the delay cells that its hold needs, in its own
+run and flat.
+Hold is closest on the global's active selects and on the cluster inputs into the quadrants.

@@ -43,3 +43,13 @@ xbar_top,"make signoff, clean checkout (af1a920)",sign-off (PASS),+40.8,0,+10.9,
 xbar_quadrant,"make signoff, clean checkout (af1a920), B0",sign-off (PASS),+190.6,0,+6.8 at 10 ps,0,0,11583,signoff_af1a920.rst
 xbar_global,"make signoff, clean checkout (af1a920), B0",sign-off (PASS),+141.1,0,+6.5 at 10 ps,0,0,12227,signoff_af1a920.rst
 xbar_top,"make signoff, clean checkout (af1a920), B0",sign-off (PASS),+40.8,0,+6.9 at 10 ps,0,0,1864,signoff_af1a920.rst
+xbar_quadrant,"1.2 GHz grade, first layout, first budgets (07437c2)",final stage,+25.5,0,+6.4 at 10 ps,not kept,not kept,not kept,g1200_closure.rst
+xbar_global,"1.2 GHz grade, first layout, first budgets (07437c2)",final stage,+6.0,0,-3.0 at 10 ps,not kept,not kept,not kept,g1200_closure.rst
+xbar_top,"1.2 GHz grade, first layout, first budgets (07437c2)",final stage,+30.7,0,+6.6 at 10 ps,not kept,not kept,not kept,g1200_closure.rst
+xbar_global,"1.2 GHz grade, run 4, IR on release 1.0's grid (8a3de77)",power and IR run (FAIL 1.18%),+18.3,0,+7.1 at 10 ps,not kept,not kept,not kept,g1200_closure.rst
+xbar_global,"1.2 GHz grade, run 6, first whole run (96b3134)",sign-off (FAIL port buffers),+31.9,0,+2.8 at 10 ps,not kept,0,not kept,g1200_closure.rst
+xbar_top,"1.2 GHz grade, run 10, first whole run (6accc7c)",sign-off (FAIL hold),not kept,0,-0.86 at 10 ps,not kept,not kept,not kept,g1200_closure.rst
+xbar_top,"1.2 GHz grade, run 12, partition clocks one buffer earlier",flat timing (FAIL hold),+16.6 flat,0,-3.1 flat,not kept,0,not kept,g1200_closure.rst
+xbar_quadrant,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+34.5,0,+7.5 at 10 ps,not kept,0,11516,g1200_closure.rst
+xbar_global,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+23.9,0,+6.3 at 10 ps,not kept,0,12279,g1200_closure.rst
+xbar_top,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+2.5 (flow only path),0,+9.5 at 10 ps,not kept,0,1917,g1200_closure.rst

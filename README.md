@@ -40,31 +40,31 @@ its worst paths and transition recorded before and after (runs/scan_enable.rst);
 from the runs and confirmed against 2.0 mW (runs/macro_power.csv); the clock tree buffers that drove
 nothing, removed in the flow; and review rows R11 and R14 covered by the runs, with R21 and R22 added.
 
-| Target | Limit | A0 | B0 | Source |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +156.0 ps, global +124.9 ps, top +60.7 ps; flat +57.6 ps | +146.4, +124.9, +60.7 ps; flat +57.6 ps | runs/release_1_0.rst |
-| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +9.5, +8.2, +11.5 ps; flat +8.2 ps | +7.3, +6.3, +7.5 ps; flat +6.3 ps | same |
-| Shift mode, `scan_en` free at 10 ns | slack >= 0 | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup +8320.8 / +8648.0 / +7954.5 ps (top flat), hold +21.1 / +40.2 / +56.8 ps; its tree's transition 49.3 / 49.5 / 49.5 ps | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup the same as A0's, hold +17.1 / +36.2 / +52.8 ps; transition 49.3 / 49.5 / 49.5 ps | runs/scan_enable.rst |
-| Data transition | 100 ps (A0), 75 ps (B0) | worst 58.8, 59.5, 59.7 ps | worst 58.8, 59.5, 59.7 ps | runs/release_1_0.rst |
-| Clock transition, skew | 60 ps; port registers within 50 ps | slew 33.1 / 31.1 / 32.7 ps; port skew 31.9 / 11.8 / 17.0 ps | the same | same |
-| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | doc/interface.rst, runs/release_1_0.rst |
-| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | the same RTL | bench in every sign-off run |
-| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | the same RTL | bench |
-| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | constraints/, runs/release_1_0.rst |
-| Static IR drop | 1% a level | 0.50%, 0.93%, 0.61% | the same | same |
-| DRC, router violations | none | 0 and 0 at every level | the same | same |
-| Die area (goal at RTL freeze) | 23,800 / 25,800 / 135,400 um2 | 23,792.5 / 25,790.9 / 135,378.4 um2 | the same outlines | same |
-| SLVT share | <= 32% per level | 2.2%, 2.7%, 0.4% (placed) | the same | `make count-vt` in the same run |
-| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 48.7% routed) | the same | runs/placement.rst, runs/release_1_0.rst |
-| Channels between partitions | <= 12 um | 7.72 to 9.72 um | the same | doc/plan.rst (Floorplan) |
-| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | the same | doc/plan.rst (Floorplan) |
-| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | runs/release_1_0.rst |
-| Cells | 19,000 / 23,000 / 9,000 planned | 21,698 / 26,493 / 14,462 placed (taps included) | 21,698 / 26,494 / 14,462 | same |
-| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | `make b0-check`, runs/release_1_0.rst |
-| Hold cells | < 10% of the logic cell area | 2.9%, 2.5%, 8.2% | the same | `make b0-check` |
-| Power (workload, TT) | recorded | 33.7 / 34.0 mW, top 181.0 mW with the partitions | 33.7 / 34.0 mW, top 181.0 mW | runs/release_1_0.rst |
-| Macro power | 2.0 mW per macro assumed | quadrant 2.899 to 2.929 mW, global 2.863 to 3.096 mW a macro (17.5 and 17.7 mW for six); none below 2.0 mW, none added | the same | runs/macro_power.csv |
-| Mutants, coverage | sign-off bars, 90% | partitions 96.7% (95% control), top 100%; lines 100%, branches 100% / 100% / 99.2% | the same RTL and bench | same |
+| Target | Limit | A0 | B0 | 1.2 GHz grade (runs/release_1_1.rst) | Source (1.0 GHz) |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +156.0 ps, global +124.9 ps, top +60.7 ps; flat +57.6 ps | +146.4, +124.9, +60.7 ps; flat +57.6 ps | quadrant +46.0 ps, global +29.2 ps, top +23.5 ps; flat +19.4 ps (833 ps) | runs/release_1_0.rst |
+| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +9.5, +8.2, +11.5 ps; flat +8.2 ps | +7.3, +6.3, +7.5 ps; flat +6.3 ps | +7.3, +6.3, +8.5 ps at 10 ps; flat +6.3 ps | same |
+| Shift mode, `scan_en` free at 10 ns | slack >= 0 | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup +8320.8 / +8648.0 / +7954.5 ps (top flat), hold +21.1 / +40.2 / +56.8 ps; its tree's transition 49.3 / 49.5 / 49.5 ps | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup the same as A0's, hold +17.1 / +36.2 / +52.8 ps; transition 49.3 / 49.5 / 49.5 ps | setup +8894.9 / +8823.9 / +687.3 ps; worst `scan_en` setup +8894.3 / +8824.0 / +8418.0 (top flat) ps, hold +15.5 / +47.6 / +49.8 ps; transition 47.5 / 49.5 / 49.5 ps | runs/scan_enable.rst |
+| Data transition | 100 ps (A0), 75 ps (B0) | worst 58.8, 59.5, 59.7 ps | worst 58.8, 59.5, 59.7 ps | limit 75 ps; worst 53.4, 56.8, 56.1 ps | runs/release_1_0.rst |
+| Clock transition, skew | 60 ps; port registers within 50 ps | slew 33.1 / 31.1 / 32.7 ps; port skew 31.9 / 11.8 / 17.0 ps | the same | slew 32.4 / 33.3 / 34.1 ps; port skew 12.1 / 16.3 / 17.6 ps | same |
+| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | 600 MHz (1666 ps): in the top's figures above | doc/interface.rst, runs/release_1_0.rst |
+| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | the same RTL | 1.0, the same RTL | bench in every sign-off run |
+| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | the same RTL | the same RTL and locked bench | bench |
+| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | 40 / 50 / 55% of 833 ps, 45% of 1666 ps: met in every mode at each level and flat; partition budgets within the top's shares (`make boundary-budgets`) | constraints/, runs/release_1_0.rst |
+| Static IR drop | 1% a level | 0.50%, 0.93%, 0.61% | the same | 0.60%, 0.37%, 0.73% at 833 ps | same |
+| DRC, router violations | none | 0 and 0 at every level | the same | 0 and 0 at every level | same |
+| Die area (goal at RTL freeze) | 23,800 / 25,800 / 135,400 um2 | 23,792.5 / 25,790.9 / 135,378.4 um2 | the same outlines | the same outlines | same |
+| SLVT share | <= 32% per level | 2.2%, 2.7%, 0.4% (placed) | the same | 4.7%, 0.3%, 1.3% (placed) | `make count-vt` in the same run |
+| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 48.7% routed) | the same | 46.0%, 44.0% (49.8% and 49.2% routed) | runs/placement.rst, runs/release_1_0.rst |
+| Channels between partitions | <= 12 um | 7.72 to 9.72 um | the same | the same floorplan | doc/plan.rst (Floorplan) |
+| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | the same | the same | doc/plan.rst (Floorplan) |
+| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | held by every level's sign-off routing check | runs/release_1_0.rst |
+| Cells | 19,000 / 23,000 / 9,000 planned | 21,698 / 26,493 / 14,462 placed (taps included) | 21,698 / 26,494 / 14,462 | 21,948 / 27,660 / 15,493 placed | same |
+| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | - (one revision) | `make b0-check`, runs/release_1_0.rst |
+| Hold cells | < 10% of the logic cell area | 2.9%, 2.5%, 8.2% | the same | 3.0%, 2.9%, 8.9% (`make hold-cells`) | `make b0-check` |
+| Power (workload, TT) | recorded | 33.7 / 34.0 mW, top 181.0 mW with the partitions | 33.7 / 34.0 mW, top 181.0 mW | 39.9 / 41.4 mW, top 215.6 mW with the partitions, workload at 833 ps | runs/release_1_0.rst |
+| Macro power | 2.0 mW per macro assumed | quadrant 2.899 to 2.929 mW, global 2.863 to 3.096 mW a macro (17.5 and 17.7 mW for six); none below 2.0 mW, none added | the same | quadrant 3.388 to 3.580 mW, global 3.398 to 3.645 mW a macro; none below 2.0 mW | runs/macro_power.csv |
+| Mutants, coverage | sign-off bars, 90% | partitions 96.7% (95% control), top 100%; lines 100%, branches 100% / 100% / 99.2% | the same RTL and bench | the same RTL and bench, partitions 96.7% (95% control) | same |
 
 ## RTL freeze
 
@@ -90,12 +90,36 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make signoff` | every level to GDS, each level's whole sign-off, the B0 ECO and its sign-off, the macro power check, flat timing and the `scan_en` report of both revisions, the project's own checks and both hand-offs |
 | `make scan-enable`, `make macro-power` | `scan_en`'s worst paths and tree transition in each level's shift mode (`REVISION=B0` for B0), and each macro's power from the partitions' runs against 2.0 mW |
 | `make handoff` | the hand-off files of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), `REVISION=B0` for B0's; see [doc/integration.rst](doc/integration.rst) |
-| `make ci` | the landing checks; this is the test command that CI runs |
+| `make TARGET GRADE=1200` | any target above for the 1.2 GHz grade, in `build/g1200/` (`make signoff GRADE=1200` has no B0 steps and adds `make hold-cells` and `make boundary-budgets`) |
+| `make hold-cells`, `make boundary-budgets` | each level's hold buffers against 10% of its logic area, and the top's share of the period at every partition pin group against the partition's budget |
+| `make ci` | the landing checks of both grades; this is the test command that CI runs |
+
+## Closed for release 1.1
+
+- The 1.2 GHz grade's three configurations, `xbar_quadrant_1200`, `xbar_global_1200` and `xbar_top_1200`, end
+  in SIGNOFF PASS in one `make signoff GRADE=1200` from a clean checkout of the release commit, with flat
+  timing of every mode, the `scan_en` report, scan shift, the four-state runs, the floorplan and scan checks,
+  the SLVT share, hold cells under 10%, the partition budgets against the top's shares and the macro power,
+  and the grade's hand-off (runs/release_1_1.rst).
+- The partition budgets come from the top's measured arrivals, and `make boundary-budgets` holds them.
+- The global's grid was strengthened for the grade's power (1.18% on release 1.0's grid, 0.37% now).
+- Release 1.0's layouts are unchanged: at the release commit the flow gives A0 and B0 DEFs of every level
+  equal, byte for byte, to those of b7a8618.
 
 ## Open
 
 Nothing of the specification is unmet, and `tb/pending` is empty. What remains open or rests on an
 estimate:
+
+- Release 1.0's whole `make signoff` has not been run again at release 1.1's commit; its layouts, which the
+  flow repeats byte for byte, are those that b7a8618's run signed off.
+- In the 1.2 GHz grade the top's hold buffers take 8.9% of its logic cell area against the limit of 10%,
+  most of them on the trace and cluster inputs, whose earliest times count from a reference register of a
+  tree about 300 ps deep at FF. The top's flow reads -8.4 to +2.5 ps on `load_mode` into the loader, a path
+  that no sign-off mode times at 833 ps (runs/g1200_closure.rst).
+- The grade's top clocks the partitions' registers 25 to 30 ps after its own at SS, since its tree builder
+  balances each partition by its view's insertion delay. Moving the partition pins one level up the tree
+  closed that offset but left the quadrants 20 ps apart, and was taken back.
 
 - Every figure that involves the schedule macro (its timing, its 2.86 to 3.10 mW a macro, the partitions' power and IR
   drop) rests on the macro's typical-only view and is an estimate.
