@@ -53,3 +53,6 @@ xbar_top,"1.2 GHz grade, run 12, partition clocks one buffer earlier",flat timin
 xbar_quadrant,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+34.5,0,+7.5 at 10 ps,not kept,0,11516,g1200_closure.rst
 xbar_global,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+23.9,0,+6.3 at 10 ps,not kept,0,12279,g1200_closure.rst
 xbar_top,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+2.5 (flow only path),0,+9.5 at 10 ps,not kept,0,1917,g1200_closure.rst
+xbar_quadrant,"1.2 GHz grade, make signoff GRADE=1200, clean checkout (e32c7e4)",sign-off (PASS),+46.0,0,+7.3 at 10 ps,not read,0,11516,release_1_1.rst
+xbar_global,"1.2 GHz grade, make signoff GRADE=1200, clean checkout (e32c7e4)",sign-off (PASS),+29.2,0,+6.3 at 10 ps,not read,0,12279,release_1_1.rst
+xbar_top,"1.2 GHz grade, make signoff GRADE=1200, clean checkout (e32c7e4)",sign-off (PASS),+23.5,0,+8.5 at 10 ps,not read,0,1917,release_1_1.rst

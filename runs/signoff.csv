@@ -105,6 +105,22 @@ xbar_top,setup_slack_ns,0.060736
 xbar_top,synth_cells,3933
 xbar_top,timed_endpoints,15562
 xbar_top,wire_length_um,249123
+xbar_top_1200,bench_steps_per_cycle,1
+xbar_top_1200,bench_workload_end_ns,24259
+xbar_top_1200,bench_workload_start_ns,20259
+xbar_top_1200,cell_area_um2,1916.47
+xbar_top_1200,core_area_um2,134582
+xbar_top_1200,die_area_um2,135378
+xbar_top_1200,excepted_endpoints,12
+xbar_top_1200,exceptions,8
+xbar_top_1200,hold_slack_ns,0.008461
+xbar_top_1200,max_delays_ns,2.499
+xbar_top_1200,period_ns,0.833
+xbar_top_1200,power_mw,215.649
+xbar_top_1200,setup_slack_ns,0.023488
+xbar_top_1200,synth_cells,3925
+xbar_top_1200,timed_endpoints,15562
+xbar_top_1200,wire_length_um,255744
 xbar_top_b0,bench_steps_per_cycle,1
 xbar_top_b0,bench_workload_end_ns,24259
 xbar_top_b0,bench_workload_start_ns,20259

@@ -1,9 +1,8 @@
 # Daet-XBAR
 
 Daet-XBAR is the scheduled net-exchange crossbar of an emulator compute chip, built on ASAP7 in two speed
-grades: release 1.0 at 1.0 GHz and the 1.2 GHz grade (release 1.1), the same block with its step clock at
-833 ps.
-Every step, each of its destination bits takes one source bit, as a compiled schedule in 30 on-chip
+grades: release 1.0 at 1.0 GHz and the 1.2 GHz grade of release 1.1, the same block with its step clock at
+833 ps. Every step, each of its destination bits takes one source bit, as a compiled schedule in 30 on-chip
 schedule memories says, so that the 32 emulation clusters and the tile network exchange their bits at a
 fixed latency with one step completed every cycle. The design has three levels: a quadrant partition
 (`xbar_quadrant`, eight clusters, six 256x128 schedule macros), hardened once and placed four times, a
@@ -24,7 +23,10 @@ build folder from `constraints/LEVEL/g1200/`, `flow/LEVEL/g1200.tcl` and the sig
 `signoff/LEVEL_1200.toml`, which include the grade's locked limits. It is built to the revised fast-corner
 guidance (10 ps of hold uncertainty, 75 ps of data transition) from its first layout and has one revision.
 Its partition budgets are derived from the top's measured arrivals (doc/plan.rst, The 1.2 GHz grade), and the
-runs that closed it are in runs/g1200_closure.rst. The grade's whole sign-off from a clean checkout of the release commit is recorded in runs/release_1_1.rst.
+runs that closed it are in runs/g1200_closure.rst. The grade is signed off: one `make signoff GRADE=1200`
+from a clean checkout of the release commit e32c7e4, with an empty build folder, ended in SIGNOFF PASS for
+`xbar_quadrant_1200`, `xbar_global_1200` and `xbar_top_1200`, with the grade's flat timing, `scan_en` report,
+project checks and hand-off (runs/release_1_1.rst). The grade's column comes from that run.
 
 Release 1.0. Both revisions are signed off. One `make signoff` run from a clean checkout of the release
 commit b7a8618, with an empty build folder, built every level to GDS, ran the B0 ECO, and ended in SIGNOFF
