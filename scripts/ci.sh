@@ -12,8 +12,9 @@ if [ -n "${GRADE:-}" ]; then
 fi
 
 jobs=${CI_JOBS:-4}
-early_jobs=${CI_EARLY_JOBS:-3}
-grade_early_jobs=${CI_GRADE_EARLY_JOBS:-2}
+# Threads of each early sign-off, by its length: the quadrant's is the longest of the three.
+declare -A early_jobs=([xbar_quadrant]=4 [xbar_global]=3 [xbar_top]=2)
+declare -A grade_early_jobs=([xbar_quadrant]=3 [xbar_global]=2 [xbar_top]=2)
 passed=0
 failed=0
 failures=()
@@ -43,7 +44,7 @@ signoff_only() {
 }
 
 signoff_early() {
-  local level=$1 database=$2 threads=${3:-$early_jobs}
+  local level=$1 database=$2 threads=$3
   signoff run -j "$threads" "signoff/$level.toml" --early "$database" --out "build/signoff/ci-$level-early" \
     > "build/ci/$level-early.log" 2>&1
   local status=$?
@@ -78,14 +79,15 @@ finish_step() {
   cat "build/ci/$name.out"
   if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
-    echo "--- $title: passed"
+    echo "--- $title: passed, $((SECONDS - ci_start)) s into CI"
   else
     failed=$((failed + 1))
     failures+=("$title")
-    echo "--- $title: FAILED"
+    echo "--- $title: FAILED, $((SECONDS - ci_start)) s into CI"
   fi
 }
 
+ci_start=$SECONDS
 mkdir -p build/ci
 rm -f build/ci/*.status
 
@@ -101,24 +103,27 @@ start_step grade-layout make GRADE=1200 place views
 # Flow of the quadrant through placement, equivalence and floorplan checks
 step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
 
-# Every level placed, the top on the partitions' views, and the top's own floorplan check
+# Every level placed, the top on the partitions' views
 step "placement of every level and the partition views" make place views
-step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
-step "B0 change budget check on its cases" make b0-check-cases
-finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
-finish_step grade-locks "sign-off lock of the 1.2 GHz grade"
 
-# Constraints and taps of every level on its placed DEF, the three side by side
+# Constraints and taps of every level on its placed DEF, the three side by side, started as soon as the
+# layouts stand: they, not the function checks, set CI's length.
 for level in xbar_quadrant xbar_global xbar_top; do
-  start_step "early-$level" signoff_early "$level" "build/$level/place/$level.def"
+  start_step "early-$level" signoff_early "$level" "build/$level/place/$level.def" "${early_jobs[$level]}"
 done
 
-# The grade's three run beside them at 2 threads each, which with the release's 3 each fills the 15 cores.
+# The top's own floorplan check and the B0 budget cases are short, and run beside them.
+step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
+step "B0 change budget check on its cases" make b0-check-cases
+
+# The grade's three run beside them.
 finish_step grade-layout "placement of every level and the partition views (1.2 GHz grade)"
 for level in xbar_quadrant xbar_global xbar_top; do
   start_step "early-${level}_1200" signoff_early "${level}_1200" "build/g1200/$level/place/$level.def" \
-    "$grade_early_jobs"
+    "${grade_early_jobs[$level]}"
 done
+finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
+finish_step grade-locks "sign-off lock of the 1.2 GHz grade"
 for level in xbar_quadrant xbar_global xbar_top; do
   finish_step "early-$level" "early sign-off ($level)"
 done
@@ -129,5 +134,5 @@ done
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - ci_start)) s"
 [ "$failed" -eq 0 ]
