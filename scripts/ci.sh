@@ -13,7 +13,7 @@ fi
 
 jobs=${CI_JOBS:-4}
 # Threads of each early sign-off, by its length: the quadrant's is the longest of the three.
-declare -A early_jobs=([xbar_quadrant]=4 [xbar_global]=3 [xbar_top]=2)
+declare -A early_jobs=([xbar_quadrant]=3 [xbar_global]=2 [xbar_top]=2)
 declare -A grade_early_jobs=([xbar_quadrant]=3 [xbar_global]=2 [xbar_top]=2)
 passed=0
 failed=0
@@ -91,37 +91,48 @@ ci_start=$SECONDS
 mkdir -p build/ci
 rm -f build/ci/*.status
 
+placed() {
+  local build=$1 level
+  shift
+  for level in "$@"; do
+    echo "$build/$level/place/$level.odb"
+  done
+}
+
 # Function checks run beside the flow, which uses other cores.
 start_step function signoff_only xbar_top lock,design,bench,mutants,coverage
 start_step grade-locks grade_locks
 
-# The 1.2 GHz grade's placement and partition views are built beside the release's steps, one stage at
-# a time. With the release's own stage and the function checks that keeps to about 12 of the machine's
-# 15 cores, more only while a stage routes on 8 threads.
-start_step grade-layout make GRADE=1200 place views
+# The 1.2 GHz grade's partitions are placed beside the release's steps, and each early sign-off starts as
+# soon as its level is placed: the early sign-offs of the partitions, not the layouts, set CI's length.
+start_step grade-partitions make GRADE=1200 $(placed build/g1200 xbar_quadrant xbar_global)
 
 # Flow of the quadrant through placement, equivalence and floorplan checks
 step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
-
-# Every level placed, the top on the partitions' views
-step "placement of every level and the partition views" make place views
-
-# Constraints and taps of every level on its placed DEF, the three side by side, started as soon as the
-# layouts stand: they, not the function checks, set CI's length.
-for level in xbar_quadrant xbar_global xbar_top; do
+step "placement of the global" make $(placed build xbar_global)
+for level in xbar_quadrant xbar_global; do
   start_step "early-$level" signoff_early "$level" "build/$level/place/$level.def" "${early_jobs[$level]}"
 done
+
+finish_step grade-partitions "placement of the partitions (1.2 GHz grade)"
+for level in xbar_quadrant xbar_global; do
+  start_step "early-${level}_1200" signoff_early "${level}_1200" "build/g1200/$level/place/$level.def" \
+    "${grade_early_jobs[$level]}"
+done
+start_step grade-top make GRADE=1200 place views
+
+# The partitions' views and the top, placed on them
+step "placement of the top on the partition views" make place views
+start_step early-xbar_top signoff_early xbar_top build/xbar_top/place/xbar_top.def "${early_jobs[xbar_top]}"
 
 # The top's own floorplan check and the B0 budget cases are short, and run beside them.
 step "top floorplan check and its cases" make check-floorplan-xbar_top check-top-floorplan-cases
 step "B0 change budget check on its cases" make b0-check-cases
 
-# The grade's three run beside them.
-finish_step grade-layout "placement of every level and the partition views (1.2 GHz grade)"
-for level in xbar_quadrant xbar_global xbar_top; do
-  start_step "early-${level}_1200" signoff_early "${level}_1200" "build/g1200/$level/place/$level.def" \
-    "${grade_early_jobs[$level]}"
-done
+finish_step grade-top "placement of the top on the partition views (1.2 GHz grade)"
+start_step early-xbar_top_1200 signoff_early xbar_top_1200 build/g1200/xbar_top/place/xbar_top.def \
+  "${grade_early_jobs[xbar_top]}"
+
 finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
 finish_step grade-locks "sign-off lock of the 1.2 GHz grade"
 for level in xbar_quadrant xbar_global xbar_top; do
