@@ -102,9 +102,45 @@ The grade's transition limit is 75 ps.
 Release 1.0 at the release commit
 ---------------------------------
 
-Release 1.0's whole ``make signoff`` was not run again at this commit. Its layouts were rebuilt from a clean
-checkout of e32c7e4 (``make final views``, ``make top-final``, ``make b0``), and every A0 and B0 DEF of the
-three levels equals, byte for byte, the one that b7a8618's release run signed off:
+Release 1.0's ``make signoff`` ran from another clean checkout of e32c7e4, with an empty build folder, on 15
+cores, after the grade's run. It took 5 hours 44 minutes against b7a8618's 4 hours 31 minutes: the top's two
+runs took 62 and 64 minutes against 51 and 45, and the A0 flat timing 39 minutes against 26, while two CI runs
+shared the machine. All 22 steps passed::
+
+    --- partitions to GDS and their views: passed in 180 s
+    --- sign-off of xbar_quadrant: passed in 1805 s
+    --- sign-off of xbar_global: passed in 1887 s
+    --- top to GDS: passed in 0 s
+    --- sign-off of xbar_top: passed in 3738 s
+    --- B0 ECO on every level: passed in 124 s
+    --- B0 change budget and its cases: passed in 27 s
+    --- sign-off of xbar_quadrant_b0: passed in 1833 s
+    --- sign-off of xbar_global_b0: passed in 1662 s
+    --- sign-off of xbar_top_b0: passed in 3813 s
+    --- macro power against 2.0 mW: passed in 11 s
+    --- flat timing across the levels: passed in 2361 s
+    --- B0 flat timing across the levels: passed in 1604 s
+    --- flat timing fails on its broken cases: passed in 742 s
+    --- scan_en in the shift mode at every level: passed in 240 s
+    --- B0 scan_en in the shift mode at every level: passed in 277 s
+    --- the scan_en report fails on its broken cases: passed in 119 s
+    --- scan shift and four-state runs: passed in 63 s
+    --- floorplan checks and their cases: passed in 110 s
+    --- SLVT share: passed in 3 s
+    --- hand-off files of A0: passed in 25 s
+    --- hand-off files of B0: passed in 22 s
+    22 passed, 0 failed
+
+The last line of each run's report::
+
+    SIGNOFF PASS xbar_quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xbar_global: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS xbar_quadrant_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xbar_global_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS xbar_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every A0 and B0 DEF of the three levels equals, byte for byte, the one that b7a8618's release run signed off:
 
 ==============  ================================  ================================
 Level           A0 final DEF (MD5)                B0 DEF (MD5)
@@ -114,13 +150,15 @@ xbar_global     d9bc32885ca9f3d6ec4b41fbfb24598a  031f5c45ac30eb91d409bcd18259ed
 xbar_top        0a1bc6adc49695dfcc968dabfb4abb20  0a1bc6adc49695dfcc968dabfb4abb20
 ==============  ================================  ================================
 
-Every change since b7a8618 that release 1.0's build reads (the layout library, the stage scripts and the
-settings) leaves release 1.0's commands as they were: the grade's steps and settings are off unless a grade
-sets them, and the new reports and checks change no cell or wire.
+Each of the six reports (``report.json``) holds the same figures as b7a8618's run, every figure but the run
+times, and the tops' ``--record`` left ``runs/signoff.csv`` unchanged. Release 1.0's figures in
+runs/release_1_0.rst and the README therefore stand for both commits.
 
 CI
 --
 
-CI passed in a fresh clone of e32c7e4 with an empty HOME: 13 passed, 0 failed, in 22 minutes while the
-release run used 8 cores. It adds the grade's lock and the early sign-off of the grade's three levels on
-their placed DEFs to release 1.0's checks.
+CI passed in fresh clones with an empty HOME. At e32c7e4: 13 passed, 0 failed, in 22 minutes while the grade's
+release run used 8 cores. At cb60d74, which starts each early sign-off as soon as its level is placed: 15
+passed, 0 failed, in 13 minutes 54 seconds, while release 1.0's flat timing (one core) shared the machine;
+the function checks (bench, coverage and mutants of the top, 833 s) now set its length. It adds the grade's
+lock and the early sign-off of the grade's three levels on their placed DEFs to release 1.0's checks.

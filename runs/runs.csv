@@ -56,3 +56,9 @@ xbar_top,"1.2 GHz grade, release 1.1 layout (e32c7e4)",final stage,+2.5 (flow on
 xbar_quadrant,"1.2 GHz grade, make signoff GRADE=1200, clean checkout (e32c7e4)",sign-off (PASS),+46.0,0,+7.3 at 10 ps,not read,0,11516,release_1_1.rst
 xbar_global,"1.2 GHz grade, make signoff GRADE=1200, clean checkout (e32c7e4)",sign-off (PASS),+29.2,0,+6.3 at 10 ps,not read,0,12279,release_1_1.rst
 xbar_top,"1.2 GHz grade, make signoff GRADE=1200, clean checkout (e32c7e4)",sign-off (PASS),+23.5,0,+8.5 at 10 ps,not read,0,1917,release_1_1.rst
+xbar_quadrant,"release 1.0, make signoff, clean checkout (e32c7e4)",sign-off (PASS),+156.0,0,+9.5,0,0,11486,release_1_1.rst
+xbar_global,"release 1.0, make signoff, clean checkout (e32c7e4)",sign-off (PASS),+124.9,0,+8.2,0,0,12020,release_1_1.rst
+xbar_top,"release 1.0, make signoff, clean checkout (e32c7e4)",sign-off (PASS),+60.7,0,+11.5,0,0,1896,release_1_1.rst
+xbar_quadrant,"release 1.0, make signoff, clean checkout (e32c7e4), B0",sign-off (PASS),+146.4,0,+7.3 at 10 ps,0,0,11486,release_1_1.rst
+xbar_global,"release 1.0, make signoff, clean checkout (e32c7e4), B0",sign-off (PASS),+124.9,0,+6.3 at 10 ps,0,0,12020,release_1_1.rst
+xbar_top,"release 1.0, make signoff, clean checkout (e32c7e4), B0",sign-off (PASS),+60.7,0,+7.5 at 10 ps,0,0,1896,release_1_1.rst

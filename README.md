@@ -32,8 +32,10 @@ Release 1.0. Both revisions are signed off. One `make signoff` run from a clean 
 commit b7a8618, with an empty build folder, built every level to GDS, ran the B0 ECO, and ended in SIGNOFF
 PASS for all six sign-off configurations (`xbar_quadrant`, `xbar_global` and `xbar_top`, and their `_b0`
 twins), with flat timing and the `scan_en` report of both revisions, the macro power check, every check of
-the project's own, and the hand-off files of both revisions (runs/release_1_0.rst). `tb/pending` is
-empty. Every figure below comes from that run unless the source says otherwise; figures that involve the
+the project's own, and the hand-off files of both revisions (runs/release_1_0.rst). Release 1.1's commit
+e32c7e4 repeats that run: its own `make signoff` from a clean checkout, with an empty build folder, passed all
+22 steps with the same six verdicts, every A0 and B0 DEF equal to b7a8618's byte for byte, and every figure of
+the six reports the same (runs/release_1_1.rst). `tb/pending` is empty. Every figure below comes from that run unless the source says otherwise; figures that involve the
 schedule macro rest on its typical-only timing view and are estimates.
 
 Closed for release 1.0: the outline goals on `die_area_um2` in the locked limits, met at every level of both
@@ -105,16 +107,17 @@ command, which is the project's sign-off. Everything under `build/` is made from
   and the grade's hand-off (runs/release_1_1.rst).
 - The partition budgets come from the top's measured arrivals, and `make boundary-budgets` holds them.
 - The global's grid was strengthened for the grade's power (1.18% on release 1.0's grid, 0.37% now).
-- Release 1.0's layouts are unchanged: at the release commit the flow gives A0 and B0 DEFs of every level
-  equal, byte for byte, to those of b7a8618.
+- Release 1.0 still passes at the release commit: its whole `make signoff` from a clean checkout of e32c7e4
+  ended in SIGNOFF PASS for all six configurations, with A0 and B0 DEFs of every level equal, byte for byte,
+  to those of b7a8618 (runs/release_1_1.rst).
+- CI (`make ci`) runs the grade's lock and the early sign-off of the grade's three levels beside release
+  1.0's checks, each early sign-off started once its level is placed: 13 min 54 s at cb60d74.
 
 ## Open
 
 Nothing of the specification is unmet, and `tb/pending` is empty. What remains open or rests on an
 estimate:
 
-- Release 1.0's whole `make signoff` has not been run again at release 1.1's commit; its layouts, which the
-  flow repeats byte for byte, are those that b7a8618's run signed off.
 - In the 1.2 GHz grade the top's hold buffers take 8.9% of its logic cell area against the limit of 10%,
   most of them on the trace and cluster inputs, whose earliest times count from a reference register of a
   tree about 300 ps deep at FF. The top's flow reads -8.4 to +2.5 ps on `load_mode` into the loader, a path
