@@ -3,25 +3,44 @@
 LEVELS := xbar_quadrant xbar_global xbar_top
 PARTITIONS := xbar_quadrant xbar_global
 
-# Speed grades
-# Without GRADE, every target builds release 1.0's grade, clk_step at 1.0 GHz, into build/. GRADE=1200
+# Speed grades and the wide-macro derivative
+# Without GRADE or VARIANT, every target builds release 1.0's grade, clk_step at 1.0 GHz, into build/. GRADE=1200
 # builds the 1.2 GHz grade (833 ps) into build/g1200/, from its constraints in constraints/LEVEL/g1200/
 # and its layout settings in flow/LEVEL/g1200.tcl, which each level's setup.tcl reads last. Its
-# sign-off configurations are signoff/LEVEL_1200.toml, and its pictures go to runs/g1200/.
+# sign-off configurations are signoff/LEVEL_1200.toml, and its pictures go to runs/g1200/. VARIANT=wide
+# builds the wide-macro derivative (three 256-bit schedule macros per partition, 1.0 GHz) the same way, into
+# build/wide/, from its design descriptions designs/LEVEL_wide.json (its own RTL in rtl/wide/), its
+# constraints in constraints/LEVEL/wide/ and its settings in flow/LEVEL/wide.tcl; its configurations are
+# signoff/LEVEL_wide.toml, and its pictures go to runs/wide/.
 GRADE ?=
-ifeq ($(GRADE),)
-BUILD := build
-RUNS := runs
-else ifeq ($(GRADE),1200)
-BUILD := build/g1200
-RUNS := runs/g1200
-else
+VARIANT ?=
+ifneq ($(and $(GRADE),$(VARIANT)),)
+$(error GRADE and VARIANT do not combine: give one of them)
+endif
+ifneq ($(GRADE),)
+ifneq ($(GRADE),1200)
 $(error no grade $(GRADE): leave GRADE unset for release 1.0's 1.0 GHz, or give 1200)
 endif
-constraints_dir = constraints/$(1)$(if $(GRADE),/g$(GRADE))
-constraint_files = $(wildcard constraints/$(1)/*.sdc $(if $(GRADE),constraints/$(1)/g$(GRADE)/*.sdc))
-grade_settings = $(if $(GRADE),flow/$(1)/g$(GRADE).tcl)
-config = signoff/$(1)$(if $(GRADE),_$(GRADE)).toml
+FLAVOUR := g1200
+SUFFIX := _1200
+else ifneq ($(VARIANT),)
+ifneq ($(VARIANT),wide)
+$(error no variant $(VARIANT): leave VARIANT unset for release 1.0's macros, or give wide)
+endif
+FLAVOUR := wide
+SUFFIX := _wide
+else
+FLAVOUR :=
+SUFFIX :=
+endif
+BUILD := build$(if $(FLAVOUR),/$(FLAVOUR))
+# The partitions' schedule macro
+MACRO := $(if $(filter wide,$(VARIANT)),fakeram7_256x256,fakeram_256x128)
+RUNS := runs$(if $(FLAVOUR),/$(FLAVOUR))
+constraints_dir = constraints/$(1)$(if $(FLAVOUR),/$(FLAVOUR))
+constraint_files = $(wildcard constraints/$(1)/*.sdc $(if $(FLAVOUR),constraints/$(1)/$(FLAVOUR)/*.sdc))
+grade_settings = $(if $(FLAVOUR),flow/$(1)/$(FLAVOUR).tcl)
+config = signoff/$(1)$(SUFFIX).toml
 setup_files = flow/$(1)/setup.tcl $(call grade_settings,$(1))
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -31,7 +50,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDARY:
 
 # Sources, from the design descriptions
-design_file = $(if $(filter xbar_top,$(1)),design.json,designs/$(1).json)
+design_file = $(if $(VARIANT),designs/$(1)_$(VARIANT).json,$(if $(filter xbar_top,$(1)),design.json,designs/$(1).json))
 rtl_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(call design_file,$(1))'))['files']))")
 RTL_xbar_quadrant := $(call rtl_files,xbar_quadrant)
 RTL_xbar_global := $(call rtl_files,xbar_global)
@@ -58,7 +77,7 @@ FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl flow/lib/eco.tc
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
 layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1)) \
-  SHIFT_SDC_FILE=$(call constraints_dir,$(1))/flow_shift.sdc $(if $(GRADE),GRADE_SETTINGS=$(call grade_settings,$(1)))
+  SHIFT_SDC_FILE=$(call constraints_dir,$(1))/flow_shift.sdc $(if $(FLAVOUR),GRADE_SETTINGS=$(call grade_settings,$(1)))
 
 # Partition views for the top: an abstract, the GDS and a timing model for each corner, from the
 # final layout
@@ -66,7 +85,7 @@ VIEW_CORNERS := slow typical fast
 views = $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 view_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) SDC_FILE=$(call constraints_dir,$(1))/views.sdc \
-  $(if $(GRADE),GRADE_SETTINGS=$(call grade_settings,$(1)))
+  $(if $(FLAVOUR),GRADE_SETTINGS=$(call grade_settings,$(1)))
 
 # The top's stages also read the partitions' views and the top's own procedures.
 TOP_PROCEDURES := flow/xbar_top/partitions.tcl flow/xbar_top/chains.tcl flow/xbar_top/checks.tcl

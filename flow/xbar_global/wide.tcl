@@ -1,0 +1,30 @@
+# Layout settings of the wide-macro derivative, read after setup.tcl
+# The derivative keeps release 1.0's outline, pins and layers; what it changes stands here.
+
+# Schedule macro
+set kit_macro fakeram7_256x256
+set macro_master fakeram7_256x256
+
+# Macros
+# A mirrored pair (MY | R0) at the north end, whose pin edges face the 12 um channel, and the third
+# macro (MY) at the south end, with its pins toward the 46.7 um of logic east of it.
+set macro_channel 12.0
+set macro_rows [list \
+  [list [expr {$core_height - 84.0}] {{0 MY 0.0} {1 R0 12.0}}] \
+  [list 0.0 {{2 MY 0.0}}]]
+set macro_pairs {{0 1}}
+
+# Power grid
+# The 1.2 GHz grade's grid: M5 straps every 2.7 um and M6 every 5.4 um. Release 1.0's grid dropped 0.93%
+# of the 1% share in the channel of a pair, and the derivative's pair puts twice the shadow registers there.
+set rail_strap_pitch 2.7
+set pin_strap_pitch 5.4
+
+# Repair
+# The derivative is built to the revised fast-corner guidance from its first layout (10 ps of hold
+# uncertainty, 75 ps of data transition), the 1.2 GHz grade's; it takes the grade's repair settings with
+# it: nets are rebuffered after each hold repair, hold is repaired with 8 ps in hand, and no setup repair
+# takes a port buffer out (sign-off's electrical check wants one of its own at every port).
+set repair_slew_after_hold 1
+set hold_margin 8
+set setup_repair_options {-skip_buffer_removal}
