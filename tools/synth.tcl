@@ -16,7 +16,9 @@ foreach vt {LVT SLVT} {
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+# The schedule macro: release 1.0's unless make names another (MACRO, the wide-macro derivative's)
+set macro [expr {[info exists ::env(MACRO)] ? $::env(MACRO) : "fakeram_256x128"}]
+read_liberty $lib_dir/$macro.lib
 
 # Cells kept out
 # Every flop must have a scan twin with the same clock edge, because the layout swaps each one for

@@ -9,7 +9,7 @@ define synth_rule
 $(call netlist,$(1)): tools/synth.tcl $(RTL_$(1)) $(call constraint_files,$(1))
 	@mkdir -p $(BUILD)/$(1)/synth
 	rm -rf $(BUILD)/$(1)/synth/stages
-	$(GATESYN) tools/synth.tcl $(1) $(SDC_$(1)) $(BUILD)/$(1)/synth "$(BLACKBOXES_$(1))" $(RTL_$(1)) \
+	$(if $(VARIANT),MACRO=$(MACRO)) $(GATESYN) tools/synth.tcl $(1) $(SDC_$(1)) $(BUILD)/$(1)/synth "$(BLACKBOXES_$(1))" $(RTL_$(1)) \
 	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth/synth.log
 endef
@@ -89,7 +89,7 @@ EQ_DIR = $(BUILD)/xbar_quadrant/equivalence
 equivalence: $(call database,xbar_quadrant,scan)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top xbar_quadrant --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-	  --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	  --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(MACRO).lib \
 	  --remove-port scan_out -o $(EQ_DIR)/in/reference.v \
 	  --findings $(EQ_DIR)/in/findings.txt $(RTL_xbar_quadrant) > $(EQ_DIR)/reference.log 2>&1
 	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \[9:0\] scan_out;/\1wire [9:0] scan_out;/' \
@@ -121,4 +121,4 @@ space := $(empty) $(empty)
 EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
   '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)')) \
-  '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib'
+  '$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(MACRO).lib'
