@@ -1,0 +1,115 @@
+include = "signoff/xbar_top_wide.limits.toml"
+design = "designs/xbar_top_wide.json"
+
+# clk_ctrl is divided from clk_step outside the exchange with rising edges aligned, and the SDC times them together
+related_clocks = [["clk_step", "clk_ctrl"]]
+
+[files]
+synth = "build/wide/xbar_top/synth/xbar_top.v"
+def = "build/wide/xbar_top/final/xbar_top.def"
+gds = "build/wide/xbar_top/final/xbar_top.gds"
+
+# Port budgets beyond the specification's: step control, scan, and every interface in shift mode
+[[timing.port]]
+name = "step_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "load_mode"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cluster_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "tile_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "trace_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Modes
+[[mode]]
+name = "run"
+sdc = ["constraints/xbar_top/wide/run.sdc"]
+
+[[mode]]
+name = "load"
+sdc = ["constraints/xbar_top/wide/load.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_top/wide/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "xbar_quadrant"
+lef = "build/wide/xbar_quadrant/views/xbar_quadrant.lef"
+gds = "build/wide/xbar_quadrant/views/xbar_quadrant.gds"
+lib = { slow = "build/wide/xbar_quadrant/views/xbar_quadrant_slow.lib", typical = "build/wide/xbar_quadrant/views/xbar_quadrant_typical.lib", fast = "build/wide/xbar_quadrant/views/xbar_quadrant_fast.lib" }
+model = ["rtl/wide/xbar_quadrant.sv"]
+
+[[macro]]
+name = "xbar_global"
+lef = "build/wide/xbar_global/views/xbar_global.lef"
+gds = "build/wide/xbar_global/views/xbar_global.gds"
+lib = { slow = "build/wide/xbar_global/views/xbar_global_slow.lib", typical = "build/wide/xbar_global/views/xbar_global_typical.lib", fast = "build/wide/xbar_global/views/xbar_global_fast.lib" }
+model = ["rtl/wide/xbar_global.sv"]
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_step_n"]
+reason = "asynchronous step reset pin, whose assertion and release sync_cell passes through two clk_step flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctrl_n"]
+reason = "asynchronous control reset pin, whose assertion and release sync_cell passes through two clk_ctrl flops"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during layout, and the RTL ties the top's own scan_out bits low and leaves its scan_in bits unread"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned and byte lanes come from s_axi_wstrb, so the two low address bits select nothing"
