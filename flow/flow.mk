@@ -73,7 +73,7 @@ BACKEND_STAGES := cts groute route final
 PYTHON_EXE ?= python3
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl flow/lib/eco.tcl $(BACKEND_LIB),$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/ir_placed.tcl $(BACKEND_LIB),$(wildcard flow/lib/*.tcl))
 netlist = $(BUILD)/$(1)/synth/$(1).v
 database = $(BUILD)/$(1)/$(2)/$(1).odb
 layout_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call netlist,$(1)) SDC_FILE=$(SDC_$(1)) \
@@ -92,7 +92,7 @@ TOP_PROCEDURES := flow/xbar_top/partitions.tcl flow/xbar_top/chains.tcl flow/xba
 LAYOUT_INPUTS_xbar_top = $(foreach level,$(PARTITIONS),$(call views,$(level))) $(TOP_PROCEDURES)
 
 .PHONY: synth views floorplan scan place pictures early check-floorplan check-floorplan-cases count-vt ci-flow \
-  $(BACKEND_STAGES) route-pictures
+  $(BACKEND_STAGES) route-pictures congestion-maps
 
 synth: $(foreach level,$(LEVELS),$(call netlist,$(level)))
 views: $(foreach level,$(PARTITIONS),$(call views,$(level)))
@@ -102,6 +102,8 @@ place: $(foreach level,$(LEVELS),$(call database,$(level),place))
 pictures: $(foreach level,$(LEVELS),$(RUNS)/$(level)_place.png)
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(foreach level,$(PARTITIONS),$(call database,$(level),$(stage)))))
 route-pictures: $(foreach level,$(PARTITIONS),$(RUNS)/$(level)_route.png)
+congestion-maps: $(foreach level,$(PARTITIONS),$(RUNS)/$(level)_congestion.png)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Threshold flavours
 # SLVT may take at most 32% of the standard cells of a level, in the netlist and after placement.
@@ -122,12 +124,19 @@ count-vt-case:
 # Both start from the DEF in the open flow's OpenROAD, which cannot read the router's databases.
 define partition_rules
 $(RUNS)/$(1)_place.png: $(BUILD)/$(1)/place/$(1).def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ $(if $(VARIANT),MACRO=$(MACRO)) \
 	  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1
 
 $(RUNS)/$(1)_route.png: $(BUILD)/$(1)/final/$(1).def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ RESOLUTION=0.36 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ RESOLUTION=0.36 $(if $(VARIANT),MACRO=$(MACRO)) \
 	  $(OPENROAD) -exit -no_init flow/lib/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+
+# Congestion map of the last global route, over the placement
+$(RUNS)/$(1)_congestion.png: $(call database,$(1),groute) scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/$(1)/groute/$(1).def \
+	  --congestion $(BUILD)/$(1)/groute/congestion.rpt --lef $(KIT_LEF)/$(MACRO).lef \
+	  --cell-lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef --cell-lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --out $$@
 
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call database,$(1),place)

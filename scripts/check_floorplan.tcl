@@ -6,11 +6,19 @@ source $flow_dir/lib/kit.tcl
 source $flow_dir/$level/setup.tcl
 
 # Targets of the plan, which the flow's settings must keep
-set targets [dict create \
-  xbar_quadrant {utilization 46 macros 6} \
-  xbar_global {utilization 44 macros 6}]
+# A grade's or derivative's settings (GRADE_SETTINGS, read by setup.tcl) may give their own utilization
+# and macro count in floorplan_targets, and their own largest_channel.
+set targets [dict get {
+  xbar_quadrant {utilization 46 macros 6}
+  xbar_global {utilization 44 macros 6}
+} $level]
+if {[info exists floorplan_targets]} {
+  set targets [dict merge $targets $floorplan_targets]
+}
 set utilization_tolerance 1.5
-set largest_channel 12.0
+if {![info exists largest_channel]} {
+  set largest_channel 12.0
+}
 set top_routing_layer M6
 set chains_wanted 10
 set longest_chain 300
@@ -75,7 +83,7 @@ proc def_utilization {path} {
   close $stream
   return [expr {100.0 * $area / ([um [$::core dx]] * [um [$::core dy]])}]
 }
-set target [dict get $targets $level utilization]
+set target [dict get $targets utilization]
 set start [def_utilization $::env(FLOORPLAN_DEF)]
 set placed [def_utilization $::env(PLACED_DEF)]
 verdict utilization [expr {$target_utilization == $target && abs($start - $target) <= $utilization_tolerance
@@ -86,7 +94,7 @@ verdict utilization [expr {$target_utilization == $target && abs($start - $targe
 # Macros
 # Each stands where the macro row puts it: its orientation, fixed, inside the core, clear of the
 # others. Its pin edge (west in R0 and MX, east in MY and R180) faces a channel at least as wide as
-# the setting, and never over the plan's 12 um between a pair.
+# the setting, and never over the plan's largest channel (12 um in release 1.0) between a pair.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -98,7 +106,7 @@ foreach name [lsort -dictionary [dict keys $macros]] {
   lappend macro_list [dict get $macros $name]
 }
 set faults {}
-if {[llength $macro_list] != [dict get $targets $level macros]} {
+if {[llength $macro_list] != [dict get $targets macros]} {
   lappend faults "[llength $macro_list] macros"
 }
 set entries {}
@@ -154,6 +162,9 @@ foreach entry $entries {
     lappend faults [format "$name pins face %.2f um, under %.2f" $channel $macro_channel]
   }
 }
+# A pair turned R180 | R0 stands up to one step of the M4 track grid (2.16 um) off level, since the
+# turned macro's pins reach the tracks at other rows than the upright one's.
+set pair_offset [expr {round(2.16 * $dbu)}]
 foreach pair $macro_pairs {
   lassign $pair first second
   set west [lindex $macro_list $first]
@@ -162,7 +173,8 @@ foreach pair $macro_pairs {
   lassign [pin_edge $west] west_side west_edge
   lassign [pin_edge $east] east_side east_edge
   set channel [um [expr {$east_edge - $west_edge}]]
-  if {$west_side ne "east" || $east_side ne "west" || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+  set offset [expr {abs([[$west getBBox] yMin] - [[$east getBBox] yMin])}]
+  if {$west_side ne "east" || $east_side ne "west" || $offset > $pair_offset} {
     lappend faults "macros $first and $second are no mirrored pair facing one channel"
   } elseif {$channel > $largest_channel + 0.06} {
     lappend faults [format "channel of macros $first and $second is %.2f um" $channel]

@@ -39,8 +39,8 @@ proc macros_of_master {master} {
 # Each entry is {index orientation gap}: the macro's index in name order, its orientation, and the
 # space left before it, from the core edge or from the macro before. Positions are rounded up to the
 # site grid, so a channel can come out a fraction of a site wider than asked. The row's lower edge
-# sits at y (um from the core's lower edge), rounded down to a row and then moved to the nearest row
-# at which the macro's pins lie on their layer's tracks.
+# sits at y (um from the core's lower edge), rounded down to a row, and each macro then takes the
+# nearest row at which its pins, in its orientation, lie on their layer's tracks.
 proc place_macro_row {master row y} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -51,11 +51,11 @@ proc place_macro_row {master row y} {
   set macros [macros_of_master $master]
 
   set cursor [$core xMin]
-  set bottom [expr {[$core yMin] + int(floor(round($y * $dbu) / double($row_height))) * $row_height}]
-  set bottom [on_track_bottom [[lindex $macros 0] getMaster] $bottom]
+  set row_bottom [expr {[$core yMin] + int(floor(round($y * $dbu) / double($row_height))) * $row_height}]
   foreach entry $row {
     lassign $entry index orientation gap
     set inst [lindex $macros $index]
+    set bottom [on_track_bottom [$inst getMaster] $row_bottom $orientation]
     set x [expr {$cursor + round($gap * $dbu)}]
     set x [expr {[$core xMin] + int(ceil(($x - [$core xMin]) / double($site_width))) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($bottom) / $dbu}]] \
@@ -84,7 +84,7 @@ proc spread_pins {edge from to ports run} {
 # least common multiple of the row height and the track pitch (2.16 um for M4 on ASAP7). Off them,
 # the router finds no access to any pin. The nearest such row that keeps the macro inside the core
 # is taken.
-proc on_track_bottom {master bottom} {
+proc on_track_bottom {master bottom {orientation R0}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -106,6 +106,11 @@ proc on_track_bottom {master bottom} {
   }
   if {$pin_y eq ""} {
     return $bottom
+  }
+
+  # A macro turned upside down (R180, MX) has its pins at the mirrored height
+  if {$orientation in {R180 MX}} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
   }
   lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
   for {set shift 0} {$shift <= $step} {incr shift} {

@@ -2,7 +2,7 @@
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_L
-set kit_macro fakeram_256x128
+set kit_macro [expr {[info exists ::env(MACRO)] ? $::env(MACRO) : "fakeram_256x128"}]
 set kit_corner_codes {slow SS typical TT fast FF}
 set kit_cell_layouts [list $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 

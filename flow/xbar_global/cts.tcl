@@ -44,7 +44,7 @@ check_placement
 
 estimate_parasitics -placement
 check_endpoints $build_dir/cts/endpoints.rpt
-check_macros {R0 MY}
+check_macros $macro_orientations
 check_supplies VDD VSS
 report_corner_timing cts $timing_corners
 save_stage cts

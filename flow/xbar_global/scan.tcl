@@ -14,7 +14,7 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_max_length $scan_edge $sync_first_stages
 
 check_endpoints $build_dir/scan/endpoints.rpt
-check_macros {R0 MY}
+check_macros $macro_orientations
 check_supplies VDD VSS 0
 report_stage_timing scan
 save_stage scan

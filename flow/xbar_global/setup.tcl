@@ -23,6 +23,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 # east side in the north row and at the west side in the south row, so that the two ends balance.
 set macro_master fakeram_256x128
 set macro_halo 1.08
+set macro_orientations {R0 MY}
 set macro_channel 12.0
 set macro_rows [list \
   [list [expr {$core_height - 84.0}] {{0 MY 0.0} {1 R0 12.0} {2 MY 2.16}}] \

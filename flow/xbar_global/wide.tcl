@@ -6,13 +6,19 @@ set kit_macro fakeram7_256x256
 set macro_master fakeram7_256x256
 
 # Macros
-# A mirrored pair (MY | R0) at the north end, whose pin edges face the 12 um channel, and the third
-# macro (MY) at the south end, with its pins toward the 46.7 um of logic east of it.
+# A pair at the north end, whose pin edges face the 12 um channel, and the third macro (MY) at the south
+# end, with its pins toward the 46.7 um of logic east of it. The pair's west macro is turned R180, so its
+# read pins (the lowest 37 um of an upright macro) lie at the top of the channel while the east macro's
+# lie at the bottom. With MY | R0 both read bands met in the lowest 37 um of the channel, where global
+# route found 660 gcell edges over capacity against 358 (floorplan trials of the derivative). The
+# turned macro sits 1.08 um higher, at the nearest row that puts its pins on the M4 tracks.
 set macro_channel 12.0
+set macro_orientations {R0 MY R180}
 set macro_rows [list \
-  [list [expr {$core_height - 84.0}] {{0 MY 0.0} {1 R0 12.0}}] \
+  [list [expr {$core_height - 84.0}] {{0 R180 0.0} {1 R0 12.0}}] \
   [list 0.0 {{2 MY 0.0}}]]
 set macro_pairs {{0 1}}
+set floorplan_targets {utilization 44 macros 3}
 
 # Power grid
 # The 1.2 GHz grade's grid: M5 straps every 2.7 um and M6 every 5.4 um. Release 1.0's grid dropped 0.93%

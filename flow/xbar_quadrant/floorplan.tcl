@@ -39,7 +39,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 swap_scan_flops scan_en
 global_connect
 
-check_macros {R0 MY}
+check_macros $macro_orientations
 check_supplies VDD VSS 0
 report_design_area
 save_stage floorplan

@@ -34,7 +34,7 @@ check_placement
 
 estimate_parasitics -placement
 check_endpoints $build_dir/place/endpoints.rpt
-check_macros {R0 MY}
+check_macros $macro_orientations
 check_supplies VDD VSS
 report_stage_timing place
 save_stage place

@@ -23,6 +23,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 # pairs out of the rows.
 set macro_master fakeram_256x128
 set macro_halo 1.08
+set macro_orientations {R0 MY}
 set macro_channel 12.0
 set macro_row {
   {0 MY 0.0}

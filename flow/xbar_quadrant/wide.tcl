@@ -17,6 +17,8 @@ set macro_row {
   {2 MY 2.16}
 }
 set macro_pairs {{0 1}}
+set floorplan_targets {utilization 46 macros 3}
+set largest_channel 20.0
 
 # Repair
 # The derivative is built to the revised fast-corner guidance from its first layout (10 ps of hold
