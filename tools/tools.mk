@@ -122,3 +122,15 @@ EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib I
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
   '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)')) \
   '$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(MACRO).lib'
+
+# Static IR drop of each placed partition, to compare floorplans (flow/lib/ir_placed.tcl)
+define ir_placed_rule
+.PHONY: ir-placed-$(1)
+ir-placed-$(1): $(call database,$(1),place) flow/lib/ir_placed.tcl
+	$(call layout_environment,$(1)) $(LAYPNR) -exit flow/lib/ir_placed.tcl > $(BUILD)/$(1)/place/ir.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/place/ir.log; exit 1)
+	grep -E 'Net  |Total power|Worstcase IR drop|Percentage drop' $(BUILD)/$(1)/place/ir.log
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call ir_placed_rule,$(level))))
+.PHONY: ir-placed
+ir-placed: $(foreach level,$(PARTITIONS),ir-placed-$(level))
