@@ -30,7 +30,7 @@ b0: $(foreach level,$(PARTITIONS),$(call b0_views,$(level)) $(BUILD)/$(level)/b0
 # Change budget of each level: under 4% of its logic cells added, removed, resized or moved, hold
 # buffers under 10% of the logic cell area, and no macro or partition moved
 ECO_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  fakeram_256x128.lef) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+  $(MACRO).lef) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 
 b0-check: b0
 	@for level in $(LEVELS); do \

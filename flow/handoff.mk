@@ -2,10 +2,10 @@
 # Each level gets its GDS, abstract, timing models, routed netlist, parasitics and constraints by mode;
 # the layout's own constraints (flow, flow_shift, targets, views) stay behind.
 # REVISION=B0 takes the ECO's layouts and views, and the B0 limits among the constraints.
-# GRADE=1200 takes the 1.2 GHz grade's final layouts into build/g1200/handoff/; the grade has no other
-# revision.
+# GRADE=1200 takes the 1.2 GHz grade's final layouts into build/g1200/handoff/, and VARIANT=wide the
+# wide-macro derivative's into build/wide/handoff/; neither has another revision.
 
-ifeq ($(GRADE),)
+ifeq ($(FLAVOUR),)
 REVISION ?= A0
 HANDOFF := $(BUILD)/handoff/$(REVISION)
 else
@@ -24,10 +24,18 @@ handoff_files = $(BUILD)/$(1)/$(handoff_views)/$(1).lef \
 GRADE_MODE_FILES := run.sdc load.sdc shift.sdc ports.sdc limits.sdc
 
 .PHONY: handoff
-ifneq ($(and $(GRADE),$(filter-out A0,$(REVISION))),)
+ifneq ($(and $(FLAVOUR),$(filter-out A0,$(REVISION))),)
 handoff:
-	$(error no revision $(REVISION) in the 1.2 GHz grade, which hands off its final layouts alone: leave REVISION unset)
+	$(error no revision $(REVISION) in the $(if $(GRADE),1.2 GHz grade,wide-macro derivative), which hands off its final layouts alone: leave REVISION unset)
 else
+# Mode constraints of the wide-macro derivative
+# Its mode files read release 1.0's drivers and ports from the level's folder, above their own, and the
+# top's read release 1.0's mode files there as well, so the hand-off keeps that layout with those files
+# alone. A partition's mode files also read its own clocks.
+WIDE_MODE_FILES := run.sdc load.sdc shift.sdc limits.sdc
+wide_release_files = drivers.sdc ports.sdc $(if $(filter xbar_top,$(1)),clocks.sdc run.sdc load.sdc shift.sdc)
+wide_own_files = $(WIDE_MODE_FILES) $(if $(filter xbar_top,$(1)),,clocks.sdc)
+
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(BUILD)/xbar_top/$(handoff_stage)/xbar_top.gds \
     $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(handoff_views)/$(level).gds)
 	rm -rf $(HANDOFF)
@@ -36,12 +44,17 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(BUILD)/xbar
 	  cp $(BUILD)/$$level/$(handoff_views)/$$level.lef $(BUILD)/$$level/$(handoff_views)/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  cp $(BUILD)/$$level/$(handoff_stage)/$$level.v $(BUILD)/$$level/$(handoff_stage)/$$level.spef $(HANDOFF)/$$level/ || exit 1; \
 	done
-ifeq ($(GRADE),)
+ifeq ($(FLAVOUR),)
 	for level in $(LEVELS); do \
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ && \
 	  rm -f $(addprefix $(HANDOFF)/$$level/constraints/,flow.sdc flow_shift.sdc targets.sdc views.sdc) || exit 1; \
 	  if [ $(REVISION) = B0 ]; then cp -r constraints/$$level/b0 $(HANDOFF)/$$level/constraints/ || exit 1; fi; \
 	done
+else ifeq ($(FLAVOUR),wide)
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level)/constraints/wide && \
+	  cp $(addprefix constraints/$(level)/,$(call wide_release_files,$(level))) $(HANDOFF)/$(level)/constraints/ && \
+	  cp $(addprefix constraints/$(level)/wide/,$(call wide_own_files,$(level))) $(HANDOFF)/$(level)/constraints/wide/ \
+	  || exit 1;)
 else
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level/constraints/g$(GRADE) && \

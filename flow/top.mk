@@ -32,8 +32,9 @@ $(RUNS)/xbar_top_route.png: $(BUILD)/xbar_top/final/xbar_top.def flow/xbar_top/p
 # Every level's final netlist is linked at the top and timed with its own parasitics, each quadrant
 # copy and the global by read_spef -path, in one session a mode and corner (make -j6 runs them side
 # by side). scripts/flat_timing.sh picks the files and judges the run; GRADE=1200 has it take the
-# grade's layouts, sign-off runs and constraints.
+# grade's layouts, sign-off runs and constraints, VARIANT=wide the derivative's, with its macro.
 STA ?= sta
+timing_environment = GRADE=$(GRADE)$(if $(VARIANT), VARIANT=$(VARIANT) MACRO=$(MACRO)) BUILD=$(BUILD) STA=$(STA)
 FLAT_MODES := run load shift
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
@@ -44,7 +45,7 @@ FLAT_INPUTS := scripts/flat_timing.sh scripts/flat_timing.tcl $(call constraint_
 flat-timing: $(addprefix flat-,$(FLAT_RUNS))
 
 $(addprefix flat-,$(FLAT_RUNS)): flat-%: $(FLAT_INPUTS)
-	GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) scripts/flat_timing.sh $(subst ., ,$*)
+	$(timing_environment) scripts/flat_timing.sh $(subst ., ,$*)
 
 # The flat timing must fail on each broken input in tests/cases, and for the reason that the case
 # names on its line '# expect: TEXT'.
@@ -54,7 +55,7 @@ flat-timing-cases: $(FLAT_INPUTS)
 	@for case in $(FLAT_CASES); do \
 	  name=$$(basename $$case .sh); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  if GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) scripts/flat_timing.sh run slow $$case > /dev/null; then \
+	  if $(timing_environment) scripts/flat_timing.sh run slow $$case > /dev/null; then \
 	    echo "$$name: flat timing passed a broken input"; exit 1; \
 	  elif ! grep -q "$$expected" $(BUILD)/xbar_top/flat/cases/$$name.log; then \
 	    echo "$$name: flat timing failed, but not on $$expected"; exit 1; \
@@ -66,18 +67,18 @@ flat-timing-cases: $(FLAT_INPUTS)
 # scan_en in the shift mode
 # Each level's worst setup and hold path from scan_en and the worst transition on its tree, at SS and
 # FF, the top flat since its tree runs on into the partitions. REVISION=B0 takes the B0 layouts and
-# limits, GRADE=1200 the grade's layouts and constraints. scripts/scan_enable.sh picks the files and
-# judges the run; the report of each level and corner is in build/LEVEL/scan_enable/ (scan_enable_b0/
-# for B0, build/g1200/LEVEL/scan_enable/ for the grade).
+# limits, GRADE=1200 the grade's layouts and constraints, VARIANT=wide the derivative's.
+# scripts/scan_enable.sh picks the files and judges the run; the report of each level and corner is in
+# build/LEVEL/scan_enable/ (scan_enable_b0/ for B0, or in the grade's or the derivative's build folder).
 SCAN_ENABLE_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(level).$(corner)))
 SCAN_ENABLE_INPUTS := scripts/scan_enable.sh scripts/scan_enable.tcl \
-  $(wildcard constraints/*/shift.sdc $(if $(GRADE),constraints/*/g$(GRADE)/*.sdc))
+  $(wildcard constraints/*/shift.sdc $(if $(FLAVOUR),constraints/*/$(FLAVOUR)/*.sdc))
 
 .PHONY: scan-enable scan-enable-cases $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS))
 scan-enable: $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS))
 
 $(addprefix scan-enable-,$(SCAN_ENABLE_RUNS)): scan-enable-%: $(SCAN_ENABLE_INPUTS)
-	GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) scripts/scan_enable.sh $(subst ., ,$*)
+	$(timing_environment) scripts/scan_enable.sh $(subst ., ,$*)
 
 # The report must fail on each broken case in tests/cases, for the reason on its line '# expect: TEXT'.
 # A case names its level ('# level: NAME') and may set a transition limit ('# limit: PS').
@@ -89,7 +90,7 @@ scan-enable-cases: $(SCAN_ENABLE_INPUTS)
 	  level=$$(sed -n 's/^# level: //p' $$case); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  limit=$$(sed -n 's/^# limit: //p' $$case); \
-	  if GRADE=$(GRADE) BUILD=$(BUILD) STA=$(STA) SLEW_LIMIT=$$limit scripts/scan_enable.sh $$level slow $$case \
+	  if $(timing_environment) SLEW_LIMIT=$$limit scripts/scan_enable.sh $$level slow $$case \
 	      > $(BUILD)/$$name.log 2>&1; then \
 	    echo "$$name: the scan_en report passed a broken input"; exit 1; \
 	  elif ! grep -q "$$expected" $(BUILD)/$$name.log; then \
@@ -105,13 +106,13 @@ signoff_run = $(BUILD)/signoff/$(basename $(notdir $(call config,$(1))))
 
 # Macro power
 # Each schedule macro's power on the workload, from the partitions' whole sign-off runs (A0 and B0, or
-# the 1.2 GHz grade's single revision), against the specification's 2.0 mW per macro; the table goes to
-# macro_power.csv in the build folder.
-MACRO_POWER_RUNS := $(foreach level,$(PARTITIONS),$(call signoff_run,$(level)) $(if $(GRADE),,$(BUILD)/signoff/$(level)_b0))
+# the single revision of the 1.2 GHz grade or of the wide-macro derivative), against the specification's
+# 2.0 mW per macro; the table goes to macro_power.csv in the build folder.
+MACRO_POWER_RUNS := $(foreach level,$(PARTITIONS),$(call signoff_run,$(level)) $(if $(FLAVOUR),,$(BUILD)/signoff/$(level)_b0))
 
 .PHONY: macro-power macro-power-case
 macro-power:
-	$(PYTHON) scripts/macro_power.py --csv $(BUILD)/macro_power.csv $(MACRO_POWER_RUNS)
+	$(PYTHON) scripts/macro_power.py --csv $(BUILD)/macro_power.csv $(if $(VARIANT),--macro $(MACRO) )$(MACRO_POWER_RUNS)
 
 # The check must fail on a report with a macro below the floor.
 macro-power-case:

@@ -9,10 +9,12 @@ LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_MODELS := $(sort $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
   $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_*.lib*))))
 CELL_MODELS := $(VERIFY)/cells/asap7_cells.v
-SIMULATION_MODELS := $(CELL_MODELS) tests/models/asap7_icg_sdfh_model.v tb/fakeram_256x128.sv
+SIMULATION_MODELS := $(CELL_MODELS) tests/models/asap7_icg_sdfh_model.v tb/$(MACRO).sv
 SCAN_SCRIPTS := scripts/scan_shift.py scripts/netlist.py
 FOUR_STATE_SCRIPTS := scripts/four_state.py scripts/netlist.py
 placed_netlist = $(BUILD)/$(1)/place/$(1).v
+# The derivative's four-state runs take its own RTL and macro model
+four_state_options = $(if $(VARIANT),--design $(call design_file,$(1)) --macro-model tb/$(MACRO).sv )
 
 $(CELL_MODELS):
 	@mkdir -p $(dir $@)
@@ -45,22 +47,31 @@ four-state: four-state-xbar_top $(foreach level,$(PARTITIONS),four-state-$(level
 
 .PHONY: four-state-xbar_top four-state-xbar_top-placed
 four-state-xbar_top: $(RTL_xbar_top) $(SIMULATION_MODELS) tests/four_state/xbar_top_tb.sv $(FOUR_STATE_SCRIPTS)
-	$(PYTHON) scripts/four_state.py --level xbar_top --out $(VERIFY)/four_state/xbar_top --simulate "$(SIMULATE_RTL)"
+	$(PYTHON) scripts/four_state.py --level xbar_top $(call four_state_options,xbar_top)--out $(VERIFY)/four_state/xbar_top --simulate "$(SIMULATE_RTL)"
 
 four-state-xbar_top-placed: $(foreach level,$(LEVELS),$(call database,$(level),place)) $(SIMULATION_MODELS) \
     tests/four_state/xbar_top_tb.sv $(FOUR_STATE_SCRIPTS)
 	$(PYTHON) scripts/four_state.py --level xbar_top --netlist $(call placed_netlist,xbar_top) \
 	  $(foreach level,$(PARTITIONS),--block $(level)=$(call placed_netlist,$(level))) --models $(CELL_MODELS) \
-	  --out $(VERIFY)/four_state/xbar_top_placed --simulate "$(SIMULATE_NETLIST)"
+	  $(call four_state_options,xbar_top)--out $(VERIFY)/four_state/xbar_top_placed --simulate "$(SIMULATE_NETLIST)"
 
 define four_state_rule
 .PHONY: four-state-$(1)
 four-state-$(1): $(call database,$(1),place) $(SIMULATION_MODELS) tests/four_state/$(1)_tb.sv \
     tests/four_state/partition_steps.svh $(FOUR_STATE_SCRIPTS)
 	$(PYTHON) scripts/four_state.py --level $(1) --netlist $(call placed_netlist,$(1)) --models $(CELL_MODELS) \
-	  --out $(VERIFY)/four_state/$(1) --simulate "$$(SIMULATE_NETLIST)"
+	  $(call four_state_options,$(1))--out $(VERIFY)/four_state/$(1) --simulate "$$(SIMULATE_NETLIST)"
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call four_state_rule,$(level))))
+
+# Floorplan checks of the derivative
+# Its macros, macro rows and floorplan targets are in its layout settings, so the partitions' checks and
+# their failing cases read them as its layout does. The 1.2 GHz grade keeps release 1.0's floorplan.
+ifneq ($(VARIANT),)
+$(foreach level,$(PARTITIONS),$(eval check-floorplan-$(level): private export GRADE_SETTINGS := \
+  $(call grade_settings,$(level))))
+check-floorplan-cases: private export GRADE_SETTINGS := $(call grade_settings,xbar_quadrant)
+endif
 
 # Each check must fail on the broken copies that tests/cases makes of the placed quadrant and the RTL
 CASE_DIR := $(VERIFY)/cases
@@ -94,8 +105,47 @@ four-state-cases: $(call database,xbar_quadrant,place) $(SIMULATION_MODELS) $(RT
 	@$(PYTHON) tests/cases/four_state_unreset.py --kind netlist --source $(call placed_netlist,xbar_quadrant) \
 	  --models $(SIMULATION_MODELS) --out $(CASE_DIR)/unreset_netlist.v
 	@$(call expect_failure,unreset_rtl,step_index is unknown,$(PYTHON) scripts/four_state.py --level xbar_top \
-	  --replace rtl/step_sequencer.sv=$(CASE_DIR)/unreset_rtl/step_sequencer.sv --out $(CASE_DIR)/unreset_rtl \
+	  $(call four_state_options,xbar_top)--replace rtl/step_sequencer.sv=$(CASE_DIR)/unreset_rtl/step_sequencer.sv --out $(CASE_DIR)/unreset_rtl \
 	  --simulate "$(SIMULATE_RTL)")
 	@$(call expect_failure,unreset_netlist,cluster_dst is unknown,$(PYTHON) scripts/four_state.py \
 	  --level xbar_quadrant --netlist $(CASE_DIR)/unreset_netlist.v --models $(CELL_MODELS) \
-	  --out $(CASE_DIR)/unreset_netlist --simulate "$(SIMULATE_NETLIST)")
+	  $(call four_state_options,xbar_quadrant)--out $(CASE_DIR)/unreset_netlist --simulate "$(SIMULATE_NETLIST)")
+
+# Schedule writes of the wide-macro derivative at resets, on both halves of one word and under step reads, on its
+# RTL whatever VARIANT says. The failing cases run the testbench on copies of its schedule store with one hazard
+# left open.
+HAZARDS := build/wide/verify/hazards
+WIDE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/xbar_top_wide.json'))['files']))")
+HAZARD_SOURCES := tests/models/asap7_icg_sdfh_model.v $(WIDE_RTL) tb/fakeram7_256x256.sv tb/wide/wide_hazards_tb.sv
+HAZARD_STORE := rtl/wide/schedule_store_wide.sv
+
+# $(1) is the run folder, $(2) the sources
+hazard_run = mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f && \
+	$(subst {top},wide_hazards_tb,$(subst {files},$(1)/files.f,$(SIMULATE_RTL))) > $(1)/simulation.log 2>&1 && \
+	grep -q '^WIDE HAZARDS PASS' $(1)/simulation.log
+
+# $(1) is the kind of broken store, $(2) the failure the testbench must report
+hazard_case = $(PYTHON) tests/cases/wide_store_broken.py --kind $(1) --source $(HAZARD_STORE) \
+	  --out $(HAZARDS)/cases/$(1)/schedule_store_wide.sv > /dev/null || exit 1; \
+	if $(call hazard_run,$(HAZARDS)/cases/$(1),$(patsubst $(HAZARD_STORE),$(HAZARDS)/cases/$(1)/schedule_store_wide.sv,\
+	  $(HAZARD_SOURCES))); then \
+	  echo "$(1): the testbench passed a broken store"; exit 1; \
+	elif ! grep -q "$(2)" $(HAZARDS)/cases/$(1)/simulation.log; then \
+	  echo "$(1): the testbench failed, but not on $(2)"; exit 1; \
+	else \
+	  echo "$(1): failed on $(2), as it should ($$(grep -c '^FAIL' $(HAZARDS)/cases/$(1)/simulation.log) failures)"; \
+	fi
+
+.PHONY: wide-hazards wide-hazards-cases
+
+wide-hazards: $(HAZARD_SOURCES)
+	@if $(call hazard_run,$(HAZARDS),$(HAZARD_SOURCES)); then result=pass; else result=FAIL; fi; \
+	grep -E '^(test |FAIL|wide hazards:)' $(HAZARDS)/simulation.log | head -40; \
+	echo "wide-hazards: $$result (log $(HAZARDS)/simulation.log)"; \
+	test $$result = pass
+
+wide-hazards-cases: $(HAZARD_SOURCES) tests/cases/wide_store_broken.py
+	@$(call hazard_case,read_address,FAIL load_mode_low: .*kept half)
+	@$(call hazard_case,write_address,FAIL load_mode_low: .*written half)
+	@$(call hazard_case,keep_closed,FAIL both_halves: .*kept half)
+	@$(call hazard_case,keep_late,FAIL step_reset: .*kept half)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: bench and function checks, the quadrant's flow through placement with its
-# equivalence and floorplan checks, and the early sign-off of every level, in release 1.0's grade and
-# in the 1.2 GHz grade.
+# equivalence and floorplan checks, and the early sign-off of every level, in release 1.0's grade,
+# in the 1.2 GHz grade and in the wide-macro derivative, with the derivative's hazard tests.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,11 +10,16 @@ if [ -n "${GRADE:-}" ]; then
   echo "ci: the landing checks cover both grades; leave GRADE unset"
   exit 2
 fi
+if [ -n "${VARIANT:-}" ]; then
+  echo "ci: the landing checks cover the wide-macro derivative too; leave VARIANT unset"
+  exit 2
+fi
 
 jobs=${CI_JOBS:-4}
 # Threads of each early sign-off, by its length: the quadrant's is the longest of the three.
 declare -A early_jobs=([xbar_quadrant]=3 [xbar_global]=2 [xbar_top]=2)
 declare -A grade_early_jobs=([xbar_quadrant]=3 [xbar_global]=2 [xbar_top]=2)
+declare -A wide_early_jobs=([xbar_quadrant]=3 [xbar_global]=2 [xbar_top]=2)
 passed=0
 failed=0
 failures=()
@@ -52,10 +57,10 @@ signoff_early() {
   return $status
 }
 
-# Lock of each configuration of the 1.2 GHz grade
-grade_locks() {
-  local level status=0
-  for level in xbar_quadrant_1200 xbar_global_1200 xbar_top_1200; do
+# Lock of each configuration of the 1.2 GHz grade (_1200) or of the derivative (_wide)
+locks() {
+  local suffix=$1 level status=0
+  for level in xbar_quadrant$suffix xbar_global$suffix xbar_top$suffix; do
     signoff run "signoff/$level.toml" --only lock --out "build/signoff/ci-$level-lock" \
       > "build/ci/$level-lock.log" 2>&1 || status=1
     tail -3 "build/ci/$level-lock.log"
@@ -101,11 +106,15 @@ placed() {
 
 # Function checks run beside the flow, which uses other cores.
 start_step function signoff_only xbar_top lock,design,bench,mutants,coverage
-start_step grade-locks grade_locks
+start_step grade-locks locks _1200
+start_step wide-locks locks _wide
+start_step wide-hazards make wide-hazards wide-hazards-cases
 
-# The 1.2 GHz grade's partitions are placed beside the release's steps, and each early sign-off starts as
-# soon as its level is placed: the early sign-offs of the partitions, not the layouts, set CI's length.
+# The partitions of the 1.2 GHz grade and of the wide-macro derivative are placed beside the release's
+# steps, and each early sign-off starts as soon as its level is placed: the early sign-offs of the
+# partitions, not the layouts, set CI's length.
 start_step grade-partitions make GRADE=1200 $(placed build/g1200 xbar_quadrant xbar_global)
+start_step wide-partitions make VARIANT=wide $(placed build/wide xbar_quadrant xbar_global)
 
 # Flow of the quadrant through placement, equivalence and floorplan checks
 step "quadrant flow, equivalence, floorplan check and its cases" make ci-flow
@@ -121,6 +130,14 @@ for level in xbar_quadrant xbar_global; do
 done
 start_step grade-top make GRADE=1200 place views
 
+# The derivative's early sign-offs and top, as the grade's
+finish_step wide-partitions "placement of the partitions (wide-macro derivative)"
+for level in xbar_quadrant xbar_global; do
+  start_step "early-${level}_wide" signoff_early "${level}_wide" "build/wide/$level/place/$level.def" \
+    "${wide_early_jobs[$level]}"
+done
+start_step wide-top make VARIANT=wide place views
+
 # The partitions' views and the top, placed on them
 step "placement of the top on the partition views" make place views
 start_step early-xbar_top signoff_early xbar_top build/xbar_top/place/xbar_top.def "${early_jobs[xbar_top]}"
@@ -133,13 +150,22 @@ finish_step grade-top "placement of the top on the partition views (1.2 GHz grad
 start_step early-xbar_top_1200 signoff_early xbar_top_1200 build/g1200/xbar_top/place/xbar_top.def \
   "${grade_early_jobs[xbar_top]}"
 
+finish_step wide-top "placement of the top on the partition views (wide-macro derivative)"
+start_step early-xbar_top_wide signoff_early xbar_top_wide build/wide/xbar_top/place/xbar_top.def \
+  "${wide_early_jobs[xbar_top]}"
+
 finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_top)"
 finish_step grade-locks "sign-off lock of the 1.2 GHz grade"
+finish_step wide-locks "sign-off lock of the wide-macro derivative"
+finish_step wide-hazards "schedule write hazards and their cases (wide-macro derivative)"
 for level in xbar_quadrant xbar_global xbar_top; do
   finish_step "early-$level" "early sign-off ($level)"
 done
 for level in xbar_quadrant xbar_global xbar_top; do
   finish_step "early-${level}_1200" "early sign-off (${level}_1200)"
+done
+for level in xbar_quadrant xbar_global xbar_top; do
+  finish_step "early-${level}_wide" "early sign-off (${level}_wide)"
 done
 
 for name in "${failures[@]}"; do

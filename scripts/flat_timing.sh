@@ -4,11 +4,13 @@
 # With a case from tests/cases, the case's script runs the timer on its broken input instead.
 # REVISION=B0 takes the ECO's layouts, sign-off runs and constraints in place of A0's. GRADE=1200 takes
 # the 1.2 GHz grade's final layouts from build/g1200, its sign-off runs (LEVEL_1200) and its constraints
-# in constraints/xbar_top/g1200, which read the grade's limits themselves.
+# in constraints/xbar_top/g1200, which read the grade's limits themselves. VARIANT=wide takes the
+# wide-macro derivative's from build/wide, LEVEL_wide and constraints/xbar_top/wide in the same way, and
+# MACRO names its schedule macro (fakeram7_256x256).
 mode=$1
 corner=$2
 case_script=$3
-case ${GRADE:-} in
+case ${GRADE:-}${VARIANT:+/$VARIANT} in
   '') build=${BUILD:-build} ;;
   1200)
     build=${BUILD:-build/g1200}
@@ -17,10 +19,19 @@ case ${GRADE:-} in
       exit 2
     fi
     export FLAT_CONSTRAINTS_DIR=constraints/xbar_top/g1200 ;;
+  /wide)
+    build=${BUILD:-build/wide}
+    if [ "${REVISION:-A0}" != A0 ]; then
+      echo "flat timing: no revision $REVISION in the wide-macro derivative, which has its final layouts alone; leave REVISION unset"
+      exit 2
+    fi
+    export FLAT_CONSTRAINTS_DIR=constraints/xbar_top/wide MACRO=${MACRO:-fakeram7_256x256} ;;
+  /*) echo "flat timing: no variant $VARIANT"; exit 2 ;;
+  */*) echo "flat timing: GRADE and VARIANT do not combine"; exit 2 ;;
   *) echo "flat timing: no grade $GRADE"; exit 2 ;;
 esac
 case ${REVISION:-A0} in
-  A0) stage=final run_suffix=${GRADE:+_$GRADE} ;;
+  A0) stage=final run_suffix=${GRADE:+_$GRADE}${VARIANT:+_$VARIANT} ;;
   B0) stage=b0 run_suffix=_b0; export FLAT_REVISION_SDC=constraints/xbar_top/b0/limits.sdc ;;
   *) echo "flat timing: no revision $REVISION"; exit 2 ;;
 esac

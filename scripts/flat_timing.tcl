@@ -11,6 +11,7 @@ if {![dict exists $codes $corner]} {
 # Libraries of the corner
 # The schedule macro has a typical view alone, which serves every corner.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set macro [expr {[info exists ::env(MACRO)] && $::env(MACRO) ne "" ? $::env(MACRO) : "fakeram_256x128"}]
 set code [dict get $codes $corner]
 foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
@@ -19,7 +20,7 @@ foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$macro.lib
 
 # Netlists
 read_verilog $::env(FLAT_QUADRANT_NETLIST)
@@ -44,8 +45,8 @@ if {[info exists ::env(FLAT_REVISION_SDC)]} {
   read_sdc $::env(FLAT_REVISION_SDC)
 }
 set_propagated_clock [all_clocks]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
 
 # Every loaded net must carry its parasitics
 # A driver whose net has no load is listed apart: there is nothing to time on it.

@@ -14,12 +14,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MACRO_MODEL = "tb/fakeram_256x128.sv"
 CELL_MODEL = "tests/models/asap7_icg_sdfh_model.v"
 
 
-def design_files(level):
-    path = "design.json" if level == "xbar_top" else f"designs/{level}.json"
+def design_files(level, path=None):
+    if path is None:
+        path = "design.json" if level == "xbar_top" else f"designs/{level}.json"
     with open(os.path.join(ROOT, path)) as handle:
         return json.load(handle)["files"]
 
@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
                         help="a hardened block of the netlist and its own placed netlist")
     parser.add_argument("--models", nargs="*", default=[], help="cell models, for a netlist")
+    parser.add_argument("--design", help="design description whose files make the RTL (default the level's own)")
+    parser.add_argument("--macro-model", default="tb/fakeram_256x128.sv", help="model of the schedule macro")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="an RTL file taken from elsewhere, for the failing cases")
     parser.add_argument("--out", required=True, help="folder for the file list and the log")
@@ -48,7 +50,7 @@ def main():
         for path in [args.netlist] + [item.split("=", 1)[1] for item in args.block]:
             copies.append(os.path.join(args.out, os.path.basename(path)))
             shutil.copyfile(path, copies[-1])
-        models = args.models + [os.path.join(ROOT, CELL_MODEL), os.path.join(ROOT, MACRO_MODEL)]
+        models = args.models + [os.path.join(ROOT, CELL_MODEL), os.path.join(ROOT, args.macro_model)]
         known = netlist.read_models(models)
         physical = os.path.join(args.out, "physical_cells.v")
         netlist.write_physical_stubs([netlist.Netlist(copy).top for copy in copies], known, physical)
@@ -58,13 +60,14 @@ def main():
         what = f"netlist {' '.join([args.netlist] + [item.split('=', 1)[1] for item in args.block])}"
     else:
         replacements = dict(item.split("=", 1) for item in args.replace)
-        sources = [replacements.get(path, path) for path in design_files(args.level)]
-        unused = set(replacements) - set(design_files(args.level))
+        rtl = design_files(args.level, args.design)
+        sources = [replacements.get(path, path) for path in rtl]
+        unused = set(replacements) - set(rtl)
         if unused:
             print(f"four-state: no such RTL file to replace: {' '.join(sorted(unused))}")
             return 1
         sources = [os.path.join(ROOT, path) for path in sources]
-        sources += [os.path.join(ROOT, CELL_MODEL), os.path.join(ROOT, MACRO_MODEL)]
+        sources += [os.path.join(ROOT, CELL_MODEL), os.path.join(ROOT, args.macro_model)]
         what = "RTL" + (f" with {', '.join(replacements.values())}" if replacements else "")
 
     files = os.path.abspath(os.path.join(args.out, "files.f"))

@@ -1,29 +1,27 @@
 #!/usr/bin/env python3
 """Each schedule macro's power on the workload, from the power reports of sign-off runs.
 
-    scripts/macro_power.py [--floor MW] [--csv OUT] RUN_DIR...
+    scripts/macro_power.py [--macro CELL] [--floor MW] [--csv OUT] RUN_DIR...
 
 A RUN_DIR is a whole sign-off run's folder (build/signoff/LEVEL); its power/instances.tsv lists each
-instance's internal, switching and leakage power in watts. Every instance of the macro is printed with
-its figures in mW, and the run fails if any macro comes out below the floor, the specification's 2.0 mW
-per macro, or if a report lists no macro. --csv writes the table.
+instance's internal, switching and leakage power in watts. Every instance of the macro (fakeram_256x128
+unless --macro names another) is printed with its figures in mW, and the run fails if any macro comes out
+below the floor, the specification's 2.0 mW per macro, or if a report lists no macro. --csv writes the table.
 """
 import argparse
 import csv
 import pathlib
 import sys
 
-MACRO = "fakeram_256x128"
 
-
-def macros(run_dir):
+def macros(run_dir, macro):
     report = pathlib.Path(run_dir) / "power" / "instances.tsv"
     if not report.is_file():
         raise SystemExit(f"macro power: FAIL, no {report}")
     found = []
     with report.open() as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            if row["cell"] != MACRO:
+            if row["cell"] != macro:
                 continue
             found.append({
                 "run": pathlib.Path(run_dir).name,
@@ -34,18 +32,19 @@ def macros(run_dir):
                 "total_mw": float(row["total_w"]) * 1e3,
             })
     if not found:
-        raise SystemExit(f"macro power: FAIL, {report} lists no {MACRO}")
+        raise SystemExit(f"macro power: FAIL, {report} lists no {macro}")
     return found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+")
+    parser.add_argument("--macro", default="fakeram_256x128", help="cell of the schedule macro")
     parser.add_argument("--floor", type=float, default=2.0, help="least power of a macro, mW")
     parser.add_argument("--csv", help="table to write")
     args = parser.parse_args()
 
-    rows = [row for run in args.runs for row in macros(run)]
+    rows = [row for run in args.runs for row in macros(run, args.macro)]
     low = [row for row in rows if row["total_mw"] < args.floor]
     for row in rows:
         print(f"{row['run']} {row['instance']}: {row['total_mw']:.3f} mW (internal {row['internal_mw']:.3f}, "

@@ -4,14 +4,16 @@
 # CONSTRAINTS replaces the level's shift-mode constraints (tests/cases hold a broken one).
 # REVISION=B0 takes the ECO's layouts, sign-off runs and B0 limits in place of A0's. GRADE=1200 takes the
 # 1.2 GHz grade's final layouts from build/g1200, its sign-off runs (LEVEL_1200) and its shift constraints
-# in constraints/LEVEL/g1200, which read the grade's limits themselves.
+# in constraints/LEVEL/g1200, which read the grade's limits themselves. VARIANT=wide takes the wide-macro
+# derivative's from build/wide, LEVEL_wide and constraints/LEVEL/wide in the same way, and MACRO names
+# its schedule macro (fakeram7_256x256).
 # SIGNOFF_OUT names the folder of the sign-off runs whose extraction is taken (default build/signoff, or
-# build/g1200/signoff for the grade).
-# The transition limit is the specification's (100 ps in A0, 75 ps in B0 and in the 1.2 GHz grade);
-# SLEW_LIMIT replaces it.
+# build/g1200/signoff for the grade and build/wide/signoff for the derivative).
+# The transition limit is the specification's (100 ps in A0, 75 ps in B0, in the 1.2 GHz grade and in the
+# derivative); SLEW_LIMIT replaces it.
 level=$1
 corner=$2
-case ${GRADE:-} in
+case ${GRADE:-}${VARIANT:+/$VARIANT} in
   '') build=${BUILD:-build} constraints_dir=constraints/$level limit=100 ;;
   1200)
     build=${BUILD:-build/g1200} constraints_dir=constraints/$level/g1200 limit=75
@@ -19,11 +21,20 @@ case ${GRADE:-} in
       echo "scan_en: no revision $REVISION in the 1.2 GHz grade, which has its final layouts alone; leave REVISION unset"
       exit 2
     fi ;;
+  /wide)
+    build=${BUILD:-build/wide} constraints_dir=constraints/$level/wide limit=75
+    export MACRO=${MACRO:-fakeram7_256x256}
+    if [ "${REVISION:-A0}" != A0 ]; then
+      echo "scan_en: no revision $REVISION in the wide-macro derivative, which has its final layouts alone; leave REVISION unset"
+      exit 2
+    fi ;;
+  /*) echo "scan_en: no variant $VARIANT"; exit 2 ;;
+  */*) echo "scan_en: GRADE and VARIANT do not combine"; exit 2 ;;
   *) echo "scan_en: no grade $GRADE"; exit 2 ;;
 esac
 constraints=${3:-$constraints_dir/shift.sdc}
 case ${REVISION:-A0} in
-  A0) stage=final run_suffix=${GRADE:+_$GRADE} revision_sdc= ;;
+  A0) stage=final run_suffix=${GRADE:+_$GRADE}${VARIANT:+_$VARIANT} revision_sdc= ;;
   B0) stage=b0 run_suffix=_b0 revision_sdc=constraints/$level/b0/limits.sdc limit=75 ;;
   *) echo "scan_en: no revision $REVISION"; exit 2 ;;
 esac

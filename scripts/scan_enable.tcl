@@ -7,6 +7,7 @@
 #   SE_CONSTRAINTS            the mode constraints, with SE_REVISION_SDC read after them if set
 #   SE_NETLIST_<LEVEL>, SE_SPEF_<LEVEL>  netlists and parasitics of the levels read
 #   SE_REPORT                 report file
+#   MACRO                     the schedule macro, fakeram_256x128 if unset
 # The run fails where no path from scan_en is timed, where a path misses, or where a transition on the
 # tree is over the constraints' limit.
 
@@ -21,6 +22,7 @@ if {![dict exists $codes $corner]} {
 # Libraries of the corner
 # The schedule macro has a typical view alone, which serves every corner.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set macro [expr {[info exists ::env(MACRO)] && $::env(MACRO) ne "" ? $::env(MACRO) : "fakeram_256x128"}]
 set code [dict get $codes $corner]
 foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
@@ -29,7 +31,7 @@ foreach vt {LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$macro.lib
 
 # Netlists and parasitics
 if {$level eq "xbar_top"} {
@@ -56,8 +58,8 @@ if {[info exists ::env(SE_REVISION_SDC)] && $::env(SE_REVISION_SDC) ne ""} {
   read_sdc $::env(SE_REVISION_SDC)
 }
 set_propagated_clock [all_clocks]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
 
 # The tree: every net reached from the port through buffers, inverters and delay cells, into the
 # partitions by their pins; any other cell's pin is one of its ends

@@ -3,17 +3,30 @@
 # its sign-off, the project's own checks and the hand-off files of both revisions. A level is signed
 # off only when its run ends in SIGNOFF PASS.
 # GRADE=1200 does the same for the 1.2 GHz grade in build/g1200, from its configurations LEVEL_1200;
-# the grade has a single revision, so the B0 steps are left out.
+# the grade has a single revision, so the B0 steps are left out. VARIANT=wide does the same for the
+# wide-macro derivative in build/wide, from LEVEL_wide, also with a single revision.
 set -u
 cd "$(dirname "$0")/.."
 
 grade=${GRADE:-}
+variant=${VARIANT:-}
+if [ -n "$grade" ] && [ -n "$variant" ]; then
+  echo "signoff: GRADE and VARIANT do not combine"
+  exit 2
+fi
 case $grade in
   '') build=build ;;
   1200) build=build/g1200 ;;
   *) echo "signoff: no grade $grade"; exit 2 ;;
 esac
-suffix=${grade:+_$grade}
+case $variant in
+  '') ;;
+  wide) build=build/wide ;;
+  *) echo "signoff: no variant $variant"; exit 2 ;;
+esac
+suffix=${grade:+_$grade}${variant:+_$variant}
+# One revision, with the extra checks of the grade
+one_revision=${grade}${variant}
 jobs=${SIGNOFF_JOBS:-4}
 passed=0
 failed=0
@@ -34,9 +47,9 @@ step() {
   fi
 }
 
-# make, for the grade being signed off
+# make, for the grade or derivative being signed off
 grade_make() {
-  make ${grade:+GRADE=$grade} "$@"
+  make ${grade:+GRADE=$grade} ${variant:+VARIANT=$variant} "$@"
 }
 
 # One whole run; anything but SIGNOFF PASS on its last line is a miss.
@@ -73,7 +86,7 @@ step "top to GDS" top_layout_result
 step "sign-off of xbar_top$suffix" signoff_level "xbar_top$suffix" 8 record
 
 # Revision B0: the ECO on every level's routed A0 layout, its change budget and its sign-off runs
-if [ -z "$grade" ]; then
+if [ -z "$one_revision" ]; then
   step "B0 ECO on every level" make -j2 b0
   step "B0 change budget and its cases" make b0-check b0-check-cases
   step "sign-off of xbar_quadrant_b0" signoff_level xbar_quadrant_b0 8
@@ -81,29 +94,34 @@ if [ -z "$grade" ]; then
   step "sign-off of xbar_top_b0" signoff_level xbar_top_b0 8 record
 fi
 
+if [ -n "$variant" ]; then
+  step "schedule write hazards and their cases" make wide-hazards wide-hazards-cases
+fi
 step "macro power against 2.0 mW" grade_make macro-power macro-power-case
 step "flat timing across the levels" grade_make flat-timing
-if [ -z "$grade" ]; then
+if [ -z "$one_revision" ]; then
   step "B0 flat timing across the levels" env REVISION=B0 make flat-timing
 fi
 step "flat timing fails on its broken cases" grade_make flat-timing-cases
 step "scan_en in the shift mode at every level" grade_make -j3 scan-enable
-if [ -z "$grade" ]; then
+if [ -z "$one_revision" ]; then
   step "B0 scan_en in the shift mode at every level" env REVISION=B0 make -j3 scan-enable
 fi
 step "the scan_en report fails on its broken cases" grade_make scan-enable-cases
 step "scan shift and four-state runs" grade_make verify
 step "floorplan checks and their cases" grade_make check-floorplan check-floorplan-cases check-top-floorplan-cases
 step "SLVT share" grade_make count-vt count-vt-case
-if [ -n "$grade" ]; then
+if [ -n "$one_revision" ]; then
   step "hold buffers of every level and their case" grade_make hold-cells hold-cells-case
   step "partition budgets against the top and their case" grade_make boundary-budgets boundary-budgets-case
 fi
-if [ -z "$grade" ]; then
+if [ -z "$one_revision" ]; then
   step "hand-off files of A0" make handoff
   step "hand-off files of B0" make handoff REVISION=B0
-else
+elif [ -n "$grade" ]; then
   step "hand-off files of the 1.2 GHz grade" grade_make handoff
+else
+  step "hand-off files of the wide-macro derivative" grade_make handoff
 fi
 
 for name in "${failures[@]}"; do
