@@ -85,7 +85,7 @@ VIEW_CORNERS := slow typical fast
 views = $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 view_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) SDC_FILE=$(call constraints_dir,$(1))/views.sdc \
-  $(if $(FLAVOUR),GRADE_SETTINGS=$(call grade_settings,$(1)))
+  $(if $(FLAVOUR),GRADE_SETTINGS=$(call grade_settings,$(1))) $(if $(VARIANT),MACRO=$(MACRO))
 
 # The top's stages also read the partitions' views and the top's own procedures.
 TOP_PROCEDURES := flow/xbar_top/partitions.tcl flow/xbar_top/chains.tcl flow/xbar_top/checks.tcl

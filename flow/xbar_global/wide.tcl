@@ -34,3 +34,9 @@ set pin_strap_pitch 5.4
 set repair_slew_after_hold 1
 set hold_margin 8
 set setup_repair_options {-skip_buffer_removal}
+
+# Transition after routing
+# The first whole sign-off found 13 pins over the 75 ps limit at SS (worst 82.5 ps), all at the mouth of
+# the pair's channel, where the second global route, after legalization, had left nets up to 108 ps that no
+# repair saw. The nets are repaired once more on that route's guides.
+set repair_after_reroute 1

@@ -8,7 +8,7 @@ set macro_master fakeram7_256x256
 # Macros
 # Three macros of 33.25 x 84.0 um in the south row: a mirrored pair (MY | R0) whose pin edges face a
 # 20 um channel, then the third (MY) with its pins toward the east edge, where the load and step pins
-# are. The row leaves that macro 26.05 um up to the core edge, its channel and the load logic together.
+# are. The row leaves that macro 25.99 um up to the core edge, its channel and the load logic together.
 # The wider channels carry twice the pins of release 1.0's and the 512 shadow registers of the pair.
 set macro_channel 14.0
 set macro_row {
