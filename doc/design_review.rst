@@ -4,8 +4,9 @@ Daet-XBAR design review
 
 The design was reviewed on the requirements and the plan alone, before any design work, by working concrete
 cases through the plan and recomputing its budgets. Only faults shown by a failing case were kept, and the plan
-was changed as listed. Every later change to the architecture gets the same review. Every row's covering
-test or run exists.
+was changed as listed. Every later change to the architecture gets the same review, worked against the
+released specification and the release figures as well. Every covering test or run of a released design
+exists. The rows of the wide-macro derivative also say which of their checks have been run.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +251,94 @@ layout. These rows cover its budgets.
      - minor
      - The plan quotes -21 ps.
      - the grade's first placed timing in runs/g1200_closure.rst
+
+The wide-macro derivative
+-------------------------
+
+The derivative's plan was reviewed in the same way, against the requirements, the released specification and
+the release 1.0 figures, working from the kit's views of the wide macro. These rows cover its channels, its
+grid, its power goals and the schedule write, and their status gives each covering check that has been run,
+with its record. The whole sign-off of the derivative's three levels, its flat timing and the project's checks
+on its layouts (macro power, the ``scan_en`` report, scan shift and four-state runs, floorplan checks, SLVT
+share, hold cells and partition budgets) are still to be run, so every part of a row that they cover is open.
+W5 is graded serious, as R2 is, because a derived macro count would refuse schedule writes in normal use. W4
+needs the forbidden ``load_mode`` sequence and stays minor, as R12, which needs a step reset at the wrong
+moment, does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 26 20 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - The global's pair channel stays at the released 12 um between two wide macros. At its mouth the channel
+       carries about 780 nets (512 shadow outputs, 256 write bits and the controls) against about 583 vertical
+       tracks on M3 and M5, 134%. The read pins are 0.144 um apart instead of 0.288 um, where release 1.0's
+       trial route already peaked at 113%, and the 512 shadow flops fill about 52% of the channel beside the
+       read pins. The global can widen the channel by 1.5 um at most (119%), and two macros with channels of
+       their own need 90.5 um of its 79.974 um.
+     - serious
+     - The quadrant spends its spare row width on its channels, 20.05 um for its pair. The kept half comes from
+       the macro's own shadow registers, so only the new 128 bits of a write enter the channel. The global keeps
+       its 12 um channel and turns the pair's west macro R180, which puts the two read bands at opposite ends of
+       the channel (specification, The wide-macro derivative, Floorplan).
+     - trial global routes of the global's pair as MY | R0 and as R180 | R0 on both grids, trial routes of the
+       two on the grade's grid and of the quadrant, then the routed overflow and DRC of the derivative's
+       sign-off runs
+     - Trials run (*Floorplan trials of the wide-macro derivative*). The global's channel routed with no
+       violation as MY | R0 (T1) and as R180 | R0 (T2), and T2, with half the overflow, was chosen. Sign-off
+       open.
+   * - W2
+     - Release 1.0's global dropped 0.93% of its 1% share in the channel of a macro pair, where the shadow
+       registers sit. The derivative's pair puts twice the shadow registers there (512) on the same grid. The
+       quadrant's pair puts its 512 shadow registers in one 20 um channel, where release 1.0 had 256 in each
+       12 um channel.
+     - serious
+     - The global starts on the 1.2 GHz grade's grid, with M5 straps every 2.7 um and M6 straps every 5.4 um.
+       The quadrant keeps release 1.0's grid. Both drops are measured at the first placement against release
+       1.0's, on the same method.
+     - IR drop at placement in the floorplan trials, then the IR check of each derivative sign-off
+     - Placement run (*Floorplan trials of the wide-macro derivative*). The global's chosen floorplan dropped
+       4.5 mV (VDD) and 4.7 mV (VSS), against 7.0 and 5.7 mV as MY | R0 and 10.8 and 11.8 mV on release 1.0's
+       grid. The quadrant dropped 11.0 and 11.1 mV, about 10% above release 1.0's at two thirds of the power.
+       Sign-off open.
+   * - W3
+     - The plan first set each partition's goal at 27.5 mW and counted 2.9 mW saved per macro. Five partitions
+       at 27.5 mW and the top's own 12.2 mW make 149.7 mW, above the top's 148 mW, so every partition could
+       meet its goal while the exchange misses its own. The 2.9 mW is a macro's whole measured power, whose pin
+       switching stays with the bits.
+     - minor
+     - The partition goal is 27.0 mW (5 x 27.0 + 12.2 = 147.2 mW). A macro taken out saves its clock energy and
+       leakage from the Liberty view, 2.690 + 0.129 = 2.819 mW, which gives about 25.2 mW in the quadrant,
+       25.5 mW in the global and 138.7 mW in the exchange. The macro power check keeps its 2.0 mW floor a
+       macro, which is no figure per bit.
+     - the power goal of each derivative sign-off, and ``make VARIANT=wide macro-power`` (each wide macro
+       against 2.0 mW) and its broken case
+     - Open.
+   * - W4
+     - ``load_mode`` is lowered while a schedule write is pending, and ``step_run`` rises in the cycle in which
+       the beats start. The first e0 read lands between the load read and the write, so the kept half can take
+       another step's bytes and the other logical macro's word is damaged for good, where the interface
+       promises that the write is made and answered.
+     - minor
+     - The load read takes the address when the two meet, as the write already does, and the kept half is
+       captured at the edge after the load read.
+     - ``make VARIANT=wide wide-hazards`` (the directed testbench of the derivative, tb/wide/) and its failing
+       cases (``wide-hazards-cases``)
+     - Run. The testbench passes its 1712 checks, and each of its four broken stores (read address, write
+       address, keep register held closed, keep register opened late) fails on the check it targets.
+   * - W5
+     - A macro count derived from the 256-bit word gives 3 per partition, so ``CONFIG`` would read
+       0x0503_FF40 and schedule writes to macros 3 to 5 would get SLVERR. The compiler's loader and the locked
+       testbench would both fail.
+     - serious
+     - ``CONFIG`` keeps 6 and the target check keeps "macro above 5". Neither is derived from the physical
+       macro count.
+     - the directed testbench (``CONFIG``, and every refused and accepted target), and the locked testbench on
+       the derivative's RTL and netlists (the derivative's sign-off function checks)
+     - Directed testbench run, passes. Locked testbench open.

@@ -12,6 +12,11 @@ A budget is the time used outside the block, in ps, counted from the mean clock 
 registers. The minimum delay is 0 on every port, the external driver is ``BUFx2_ASAP7_75t_L`` and the external
 load is 4 fF. All signals are active high unless their name ends in ``_n``.
 
+The wide-macro derivative (*Daet-XBAR specification*, The wide-macro derivative) is a drop-in for release 1.0,
+and this document holds for it as written. Its schedule macros keep two logical macro words side by side in each
+256-bit physical word, and a schedule write rewrites the whole physical word. The few outcomes that this touches
+are given for the derivative under Schedule write, Requests that meet and Timing at a partition.
+
 Top ports
 =========
 
@@ -585,6 +590,12 @@ asserted. Otherwise the write is pending until the word is in the macro, and the
 the step reset was asserted at any time in between. While a schedule write is pending, STATUS bit 3 is 1, no
 other write is accepted, and reads proceed.
 
+In the wide-macro derivative logical macros 2p and 2p+1 are the low and high halves of physical macro p, and a
+schedule write reads the physical word and writes it back whole. Only the word of the named logical macro
+changes, and the other half keeps its contents, as if the two were separate macros. ``CONFIG`` still reads
+0x0506_FF40 (6 macros per partition), and a schedule write to a macro above 5 is still refused with SLVERR. A
+write refused at once reads and writes no macro, so neither half changes.
+
 Requests that meet
 ==================
 
@@ -625,16 +636,26 @@ Requests that meet
        applies the word read before load mode, even if a schedule write has since changed that word.
    * - ``load_mode`` lowered while a schedule write is pending (forbidden)
      - The write is still made when the exchange is next halted and responds OKAY. If ``step_run`` rises before it
-       is made, the selects applied in the step-cycles around the write are not specified.
+       is made, the selects applied in the step-cycles around the write are not specified. In the wide-macro
+       derivative the load read and the write take the address from the load bus when a step read meets them,
+       and both halves of the physical word are right. The written half takes its new contents, and the other
+       half keeps its old contents. Only a step read in the same cycle as the load read or the write at the
+       partition is affected. In the step-cycle that it feeds, the 32 destinations of that physical macro
+       apply the bytes of the word at ``load_step`` with its old contents. Every other destination, and every
+       other step-cycle, applies the word at its own ``step_addr`` as the macro holds it at the read.
    * - Schedule write outside load mode, or with an invalid target
      - SLVERR at once. No macro is written. ``LOAD_DATA3`` takes the written data.
    * - Schedule write accepted while the step reset is asserted
      - SLVERR at once. No macro is written.
    * - Step reset asserted while a schedule write is pending
-     - SLVERR. The addressed word holds either its old or its new contents.
+     - SLVERR. The addressed word holds either its old or its new contents. In the wide-macro derivative this is
+       the word of the written logical macro, and the other half of the physical word always holds its old
+       contents, never zeros or bits of the written half.
    * - Control reset asserted while a schedule write is pending
      - No response (the transfer is lost with the reset). If all four beats had reached the partition, the word is
-       written, otherwise nothing is written, so the word holds either its old or its new contents.
+       written, otherwise nothing is written, so the word holds either its old or its new contents. In the
+       wide-macro derivative this is the word of the written logical macro, and the other half of the physical
+       word always holds its old contents, never zeros or bits of the written half.
    * - Writes while a schedule write is pending
      - They wait, with ``s_axi_awready`` and ``s_axi_wready`` low, until the schedule write has responded and its
        response has been taken. ``LOAD_TARGET`` and ``LOAD_DATA0`` to ``LOAD_DATA3`` therefore cannot change
@@ -644,7 +665,8 @@ Requests that meet
    * - AXI access during a control reset
      - Not accepted until the reset has ended.
    * - Load beat and macro read in the same cycle at a partition
-     - Cannot happen, because the loader writes only while the exchange is halted and load mode holds it halted.
+     - Only when ``load_mode`` was lowered while a schedule write was pending (above), because the loader writes
+       only while the exchange is halted and load mode otherwise holds it halted.
 
 Partition ports
 ===============
@@ -722,12 +744,12 @@ partition.
      - in
      - 3
      - 600
-     - macro to write, 0 to 5
+     - macro to write, 0 to 5, held by the top over the four beats of a word
    * - ``load_step``
      - in
      - 8
      - 600
-     - word address to write
+     - word address to write, held by the top over the four beats of a word
    * - ``load_data``
      - in
      - 32
@@ -828,3 +850,26 @@ nothing. The partition does not check the beat order, and a beat 3 writes whatev
 write and a read by e0 meet at one macro in the same cycle, the write takes the address and the read returns the
 old contents of the written word. The top never lets them meet. The macros are never written while ``scan_en``
 is high.
+
+In the wide-macro derivative the write is a read-modify-write of the physical word. Beat 1 in cycle t reads
+the word at its ``load_step`` in physical macro ``load_macro``/2 at the end of cycle t+1 (the load read), and
+the shadow registers of both halves of that macro take the read word at the end of cycle t+2. Beat 3 in cycle
+t+2 then writes at the end of cycle t+3, with the new word in the target's half and the shadow registers' copy
+in the other half. The other half is kept only if a beat 1 with the same ``load_step`` and the same physical
+macro arrived exactly two cycles before beat 3, as the top always sends it. Beat 2 plays no part in it.
+Otherwise the other half takes the shadow bytes of that half, which are not specified. Beat 0 of the next word
+may follow beat 3 in the next cycle. Its load read then comes two edges after the write and returns the new
+word, so the two halves of one physical word can be written one right after the other.
+
+The load read and the write take the address from the load bus when a read by e0 meets them, and the read
+then returns the word at the load address, with its old contents if it meets the write. The macros are still
+never written while ``scan_en`` is high, but the kept half waits in the shadow registers, which are scan flops.
+If ``scan_en`` is high in any cycle from the load read to the write, both halves of that physical word are
+unspecified. A capture cycle after a shift can write any word of any macro, as in release 1.0, and here a whole
+physical word, so the schedule must be loaded again after a scan test.
+
+The register that opens the shadow gates for the load read (``keep_open``) has no reset, as the shadow
+registers have none. With ``rst_step_n`` low in cycle t, a beat 1 that arrived in cycle t still makes its load
+read, and the shadow registers of that macro take the read word at the end of cycle t+2, while the partition is
+being cleared. At power-up ``keep_open`` is unknown until the end of cycle t+2. Neither reaches the selects, because
+after a reset a step read reloads the shadow registers before the active selects copy them.

@@ -1049,3 +1049,390 @@ sit. The grade's global runs its M5 straps at 2.7 um and its M6 straps at 5.4 um
 which doubles the supply pin shapes that the top's M7 straps join (58 a net) and took the drop to 0.37%. The
 quadrant keeps its grid, with 0.60%, and each level's drop is measured by its sign-off on the workload run at
 833 ps.
+
+The wide-macro derivative
+=========================
+
+The wide-macro derivative is the same exchange with the schedule of each partition in three
+``fakeram7_256x256`` macros (256 words of 256 bits) instead of six ``fakeram_256x128``, 15 macros in all instead
+of 30. Every macro is clocked on every step and draws most of its power on the clock edge, so fewer and wider
+macros should draw less, and the chip takes the derivative as a lower-power drop-in. To the chip it is release
+1.0: the same function, ports, register map, programming sequence and latencies, the same partition and top
+outlines, pin sides and pin positions, the same layers, and the same clocks (``clk_step`` at 1.0 GHz,
+``clk_ctrl`` at 500 MHz). It is built to the revised fast-corner guidance from its first layout, so it has one
+revision and no ECO. ``make VARIANT=wide`` builds it into build/wide/ from the design descriptions
+``designs/LEVEL_wide.json``, the constraints in ``constraints/LEVEL/wide/``, the layout settings in
+``flow/LEVEL/wide.tcl`` and the sign-off configurations ``signoff/LEVEL_wide.toml``. The partitions and their
+schedule store and select stage have their own RTL in ``rtl/wide/``, and the top's RTL is release 1.0's.
+
+.. list-table:: Changes against release 1.0
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.0
+     - Wide-macro derivative
+   * - Schedule macros per partition
+     - 6 ``fakeram_256x128``, 16.72 x 84.0 um
+     - 3 ``fakeram7_256x256``, 33.25 x 84.0 um
+   * - Select byte of destination d
+     - macro d/16, bits 8(d mod 16)+7..8(d mod 16)
+     - physical macro d/32, bits 8(d mod 32)+7..8(d mod 32)
+   * - Schedule write
+     - the whole 128-bit word
+     - read-modify-write of the 256-bit word, the other half kept in the shadow registers
+   * - Write data
+     - 768 write pins driven from the load and staging registers
+     - 768 muxes a partition, each between the new word and the shadow bytes
+   * - Clock gates of the macros and shadow bytes, per partition
+     - one per macro (6), and one per macro for the shadow bytes (6)
+     - one per macro (3), and one per half for the shadow bytes (6), which the load read also opens
+   * - Registers added per partition
+     - none
+     - ``keep_open``, one per macro (3)
+   * - Broadcast width B
+     - 64, and may move from 48 to 96 in steps of 8
+     - 64 only
+   * - Uncertainty, setup and hold
+     - 30 and 6 ps (B0: 30 and 10)
+     - 30 and 10 ps
+   * - Data transition
+     - 100 ps (B0: 75)
+     - 75 ps
+   * - Power goals, workload at TT
+     - none
+     - 27.0 mW per partition, 148 mW at the top
+   * - IR drop
+     - 1% per level
+     - the same
+   * - Power grid, M5 and M6 strap pitch
+     - 5.4 and 10.8 um
+     - quadrant the same, global 2.7 and 5.4 um (the 1.2 GHz grade's)
+   * - Outlines
+     - quadrant 150.12 x 158.49 um, global 82.134 x 314.01 um, die 403.056 x 335.88 um
+     - the same
+   * - Macro rows
+     - quadrant three MY | R0 pairs in the south row, global a MY | R0 pair and a single macro at each end,
+       every pair channel 12 um
+     - quadrant a MY | R0 pair with a 20.05 um channel and a single MY in the south row, global an R180 | R0
+       pair with a 12 um channel at the north end and a single MY at the south end
+   * - SLVT
+     - at most 32% of the cells of each level
+     - the same
+   * - Layers
+     - M1 to M6 in the partitions, M1 to M7 at the top
+     - the same
+   * - Cells
+     - at most 38,000 (quadrant), 46,000 (global) and 18,000 (top)
+     - the same
+   * - Port budgets
+     - as in Port budgets
+     - the same
+
+Macro mapping
+-------------
+
+The wide macro is as tall as release 1.0's and about twice as wide. Its 523 signal pins are all on its west
+edge on M4, in the same groups as release 1.0's but at half the pitch: 256 read pins at 0.144 um from 0.048 to
+36.79 um, 256 write pins from 39.74 to 76.49 um, the address at 79.44 to 80.47 um, and the write enable, chip
+enable and clock at 83.4 to 83.7 um. Its obstructions cover M1 to M4. The Liberty view is typical only, and its
+timing, clock-edge energy and leakage are those of ``fakeram_256x128``.
+
+Both partitions have 96 destinations, whose select bytes take 96 x 8 = 768 bits, exactly three words of 256
+bits. Destination d is in physical macro d/32 (rounded down), word bits 8(d mod 32)+7..8(d mod 32).
+``LOAD_TARGET`` keeps its six logical macros, and logical macro m is half m mod 2 of physical macro m/2, the
+low half (bits 127:0) for even m and the high half (bits 255:128) for odd m. Bit b of a logical word is thus
+bit 128(m mod 2)+b of the physical word. The words bus from the macros to the shadow registers is bit for bit
+release 1.0's, so the shadow registers keep their data path. They gain a second enable on their clock gates
+(the load read, below) and a second load (the write-data muxes). The active registers, the select trees and
+everything after them are unchanged.
+
+The mapping holds only at B = 64, which the derivative fixes. It needs an even number of logical macros whose
+words hold exactly the destinations' select bytes, and of the values of B that release 1.0 allows only 64 gives
+that in both partitions. A quadrant at B = 96, for example, would have seven logical macros, and the last would
+have no physical macro. Any other B therefore needs a new macro mapping.
+
+.. list-table:: Destinations held by each physical macro
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Physical macro
+     - Logical macros
+     - Quadrant
+     - Global
+   * - 0
+     - 0 and 1
+     - ``cluster_dst``, local clusters 0 to 3
+     - broadcast bits 0 to 31
+   * - 1
+     - 2 and 3
+     - ``cluster_dst``, local clusters 4 to 7
+     - broadcast bits 32 to 63
+   * - 2
+     - 4 and 5
+     - ``up_out[31:0]``
+     - ``tile_dst[31:0]``
+
+For example, destination 49 of a quadrant, which release 1.0 keeps in macro 3 at bits 15:8, is in physical
+macro 1 at bits 143:136, in its high half. The compiler still writes it as ``LOAD_DATA0[15:8]`` with macro 3.
+
+Schedule write
+--------------
+
+The wide macro has no bit mask, so it cannot write half a word. A schedule word is therefore a
+read-modify-write. The partition first reads the physical word at ``load_step`` (the load read), then writes it
+back whole, with the new 128 bits in the half that ``LOAD_TARGET`` names and the read contents in the other
+half. The kept half needs no register of its own. The macro's own shadow select registers sit at its read pins
+and take the read word at the edge after the load read. Beats 0 to 2 are staged as in release 1.0. Take beat 0
+on the partition's load pins in cycle t.
+
+.. list-table:: Schedule write at a partition
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Registered beat
+     - What happens at the end of the cycle
+   * - t
+     - (pin)
+     - the load registers take beat 0
+   * - t+1
+     - beat 0
+     - the staging register takes beat 0
+   * - t+2
+     - beat 1
+     - the staging register takes beat 1, and the physical macro of the target reads its word at ``load_step``
+       (the load read)
+   * - t+3
+     - beat 2
+     - the staging register takes beat 2, and the shadow registers of both halves of that macro take the read
+       word (``keep_open``, a register of the load read, opens their clock gates)
+   * - t+4
+     - beat 3
+     - the macro writes the new word (beat 3 and the staging register) into the target's half and the shadow
+       registers' copy of the other half into the other half
+
+Outside the write cycle both halves of the write data carry the new word, which changes only with the load
+bus, so the write pins do not toggle with the steps. The 768 write-data muxes of a partition select the shadow
+bytes only for the kept half, and only in the write cycle. The write still happens at the edge after the
+registered beat 3, so the latencies, the loader's ``WRITE_DELAY`` and all response timing are release 1.0's.
+
+The load read and the write take the macro address from the load bus even when a step read meets them
+(*Daet-XBAR design review*, finding W4). The kept half is thus captured at the edge after the load read and
+never later, and a step read after that edge cannot change it before the write.
+
+Using the shadow registers as the keep register is safe because the active selects copy the shadow bytes (e2)
+only in the cycle after a step read has reloaded them (e1). A shadow reload by a load read therefore reaches the
+selects only if a step read met the load read in the same cycle. That happens only when ``load_mode`` was
+lowered while a schedule write was pending, which is forbidden. The step read then uses the load address too,
+so the word written back is still right in both halves. The selects that such a step read brings are those of
+the word at ``load_step`` with its old contents, for the 32 destinations of that macro only, and the same holds
+for a step read that meets the write. No other step read is touched, and the interface gives this outcome for
+the derivative.
+
+The kept half is right only if the registered beat 3 comes exactly two cycles after a registered beat 1 with the
+same ``load_step`` and the same physical macro (``load_macro``/2). Beat 2 plays no part in it. The loader sends
+the four beats on consecutive cycles and holds the target while it does, a control reset drops every later
+beat, and a step reset clears the load bus. Beat 3 therefore reaches a partition only two cycles after the
+beat 1 of its own word, and the shadow registers then always hold the old contents of the word being written.
+A step reset or a control reset in the middle of a word leaves each half of the physical word with its old or
+its new contents. The written half holds one or the other, and the kept half always its old contents, never
+zeros or the other half's bits.
+
+``keep_open`` has no reset, as the shadow registers have none. It holds only the load read of the cycle before,
+so a load read in the first cycle in which ``rst_q`` is high opens the shadow gates once more in the next
+cycle, and at power-up it is unknown until the second edge after ``rst_q`` rises. Neither reaches the selects,
+because after a reset e1 reloads the shadow registers before e2 copies them.
+
+The kept half sits in scan flops. The write is gated by ``scan_en`` as in release 1.0, but the load read is
+not, so if ``scan_en`` is high in any cycle from the load read to the write, both halves of that physical word
+are unspecified. A capture cycle after a shift also writes a macro whenever the shifted-in load registers hold
+a valid beat 3 to a macro 0 to 5. In the derivative that write covers a whole 256-bit word, two logical macros,
+where release 1.0 wrote one. The schedule must therefore be loaded again after any scan test.
+
+Sign-off simulates the wide macro with the project's own model, ``tb/fakeram7_256x256.sv``, which behaves as
+release 1.0's (plain overwrite, the old word on ``rd_out`` during a write, ``rd_out`` unknown after a clocked
+cycle with ``ce_in`` low). The kit's model ORs a write into the old word and makes its whole memory unknown when
+``we_in`` or ``addr_in`` is unknown with ``ce_in`` high. The project's model never does the latter, so unknown
+writes at power-up do not show in simulation, as in release 1.0.
+
+Floorplan
+---------
+
+The derivative keeps release 1.0's outlines, cores and pins, so the wide macros go into rows that were sized for
+twice as many narrow ones. Each macro still stands with its pin edge on a channel where its shadow registers
+sit, and the two macros of a pair share one channel. The rows below were chosen from floorplan trials taken
+through placement, global route and routing (*Floorplan trials of the wide-macro derivative*, in runs/). Their
+drop at placement comes from a simpler source model than sign-off's, so it compares floorplans only.
+
+.. list-table:: Macro rows of the derivative (west to east, um)
+   :header-rows: 1
+   :widths: 16 12 28 26 18
+
+   * - Partition
+     - Row
+     - Macros
+     - Pin channels
+     - M5 and M6 straps
+   * - ``xbar_quadrant``
+     - south
+     - 0 MY and 1 R0 (pair), 2 MY, 2.17 behind macro 1
+     - 20.05 in the pair, 25.99 from macro 2 to the east core edge
+     - every 5.4 and 10.8 (release 1.0's)
+   * - ``xbar_global``
+     - north
+     - 0 R180 and 1 R0 (pair), macro 0 standing 1.08 higher
+     - 12.0 in the pair
+     - every 2.7 and 5.4 (the 1.2 GHz grade's)
+   * -
+     - south
+     - 2 MY at the west core edge
+     - 46.7 from macro 2 to the east core edge
+     -
+
+The quadrant's core is 147.96 um wide, and three macros of 33.25 um take 99.75 um of it, which leaves 48.21 um
+for channels. The pair stands at the west end as in release 1.0, with a 20.05 um channel (20 um rounded up to
+the site grid of 0.054 um). Macro 2 stands back to back with macro 1, two halos of 1.08 um apart (2.16 um, or
+2.17 um on the site grid), and its pins face the remaining 25.99 um up to the east core edge. That strip is
+macro 2's channel and also holds the load and step logic beside their pins on the east edge, which had a
+7.3 um strip of its own in release 1.0. The pair's channel carries the read pins of two wide macros and their
+512 shadow registers, where each of release 1.0's 12 um channels carried 256, so it widens from 12 to 20 um,
+and macro 2 takes the rest of the row for its own channel and the load logic. In the trials the quadrant's
+global route left 6 gcell edges over the adjusted capacity, and it routed at +180.3 ps of setup (SS) and
++8.1 ps of hold (FF). Its drop at placement was about 10% above release 1.0's at two thirds of the power,
+since the pair's shadow registers now share one channel. Against release 1.0's 0.50% at sign-off that suggests
+about 0.55% to 0.8% of the 1% share, which leaves room, so the quadrant keeps release 1.0's grid. The
+derivative's sign-off gives the figure.
+
+The global's core is 79.974 um wide, and two wide macros take 66.5 um of it, so a row holds one pair and no
+more. The pair stands at the north end and macro 2 at the south end, both clear of the bus, tile, step and load
+pins, which stay between the macro rows on the west and east edges. Of the 13.47 um left beside the pair, the
+channel takes release 1.0's 12 um, the largest that the floorplan check allows between a pair in the global,
+and 1.47 um remain at the east core edge. Macro 2 stands at the west core edge with its pins toward the 46.7 um
+of logic east of it.
+
+The global's pair is R180 | R0. An upright macro has its read pins in the lowest 37 um of its pin edge. With
+the pair as MY | R0, as in release 1.0, both read bands lie in the lowest 37 um of the channel, so its mouth
+carries the 512 read nets down to the shadow registers below the pair and the write data coming back up.
+Turning the west macro R180 puts its read band at the top of the channel, opposite the east macro's, and the two
+macros' shadow registers no longer share one band. In the trials this halved the overflow of the global route
+(358 gcell edges over the adjusted capacity against 660) and cut the drop at placement by a third. Both
+arrangements routed with no violation, the chosen one at +129.8 ps of setup (SS) and +6.2 ps of hold (FF).
+
+R180 is one of the orientations that the floorplan allows (never R90), and the derivative's layout settings add
+it to the macro orientations that the layout checks accept. The pins of an R0 or MY macro meet the M4 tracks on
+the same rows, which recur every 2.16 um. A turned macro's pins meet them on other rows, so the R180 macro
+stands 1.08 um (four rows) higher than its partner, and the floorplan check accepts a pair that stands up to one
+such step (2.16 um) off level.
+
+The global takes the 1.2 GHz grade's grid, M5 straps every 2.7 um and M6 straps every 5.4 um, half release
+1.0's pitches. Release 1.0's global dropped 0.93% of its 1% share in the channel of a pair, and the
+derivative's pair channel holds twice the shadow registers of one of release 1.0's. On release 1.0's grid the
+trials left far less overflow, but 2.4 times the drop at placement of the chosen floorplan, so we kept the
+grade's grid.
+
+Timing at the partition pins
+----------------------------
+
+Every partition input is still registered right behind its pin and every output comes from a register, so the
+port budgets, the port paths and the arcs of the partitions' timing views are release 1.0's in kind. The select
+path from ``IN`` and the active selects to ``OUT`` is untouched. What changes lies inside, around the macros.
+
+.. list-table:: Paths inside a partition that change
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Path
+     - From, to
+     - Change
+   * - macro read
+     - macro clock, through ``rd_out`` (218 ps), to the shadow registers
+     - 256 read pins a macro at 0.144 um over about the same 36.7 um of edge, and twice the shadow registers beside
+       each macro
+   * - kept half
+     - shadow registers, through the write-data mux, to ``wd_in``
+     - new, one cycle
+   * - kept-half select
+     - load registers (``valid_q``, ``beat_q``, ``macro_q``), through the decode of beat 3 and the target's half,
+       to the select of 128 write-data muxes a half, and on to ``wd_in``
+     - new, one cycle, a fan-out of 128 a half, which the layout's repair buffers
+   * - keep gate
+     - load registers through the load read decode to ``keep_open``, and ``keep_open`` to the enables of the
+       two shadow clock gates of its macro
+     - new, one cycle each
+   * - load read address
+     - load registers to ``addr_in`` and the macro's clock gate enable
+     - the address mux and the gate enable also follow the load read, as they followed the write
+   * - new word
+     - load and staging registers to the write-data muxes
+     - 768 muxes a partition, where release 1.0 drove 768 write pins directly
+
+The macro clock keeps release 1.0's scheme. Each macro's clock gate is buffered beside the macro's clock pin and
+hung on the tree 60 ps ahead of the registers. The 50 ps hold of ``wd_in`` is covered by that lead on the new
+paths from the shadow registers and the kept-half select as on the load paths, and the same 60 ps comes off
+the setup of every one-cycle path into the macro. In the trials the load inputs of the quadrant lost up to
+50 ps of placed setup against release 1.0, since ``load_beat``, ``load_step`` and ``load_macro`` now also steer
+the load read and the write-data muxes, and every path group kept over 165 ps.
+
+Power
+-----
+
+The Liberty view of either macro gives 1.345 pJ on each edge of its clock, rising and falling, and 128.9 uW of
+leakage. In the workload every macro is clocked every cycle, so its clock energy is 2 x 1.345 pJ x 1.0 GHz =
+2.690 mW. Release 1.0's sign-off measured exactly that in every macro, with 0.129 mW of leakage and
+0.04 to 0.28 mW of switching on the macro's pins, 2.863 to 3.096 mW a macro and 87.6 mW of the exchange's
+181.0 mW in all. A macro taken out saves its clock energy and leakage, 2.690 + 0.129 = 2.819 mW, while the pin
+switching stays with the bits, which the wide macros carry as before. Each partition loses three macros, 3 x
+2.819 = 8.46 mW.
+
+.. list-table:: Workload power at TT (mW)
+   :header-rows: 1
+   :widths: 28 20 16 20 16
+
+   * - Level
+     - Release 1.0, measured
+     - Macros out
+     - Derivative, estimated
+     - Goal
+   * - ``xbar_quadrant``
+     - 33.7
+     - 3
+     - 25.2
+     - 27.0
+   * - ``xbar_global``
+     - 34.0
+     - 3
+     - 25.5
+     - 27.0
+   * - top's own logic
+     - 12.2
+     - 0
+     - 12.2
+     -
+   * - exchange
+     - 181.0
+     - 15
+     - 138.7
+     - 148
+
+The top's own logic is what the exchange draws beyond its partitions, 181.0 - 4 x 33.7 - 34.0 = 12.2 mW. The
+exchange then comes to 4 x 25.24 + 25.54 + 12.2 = 138.7 mW, which is also 181.0 - 15 x 2.819. The goals are set
+so that five partitions at their goal still meet the top's, 5 x 27.0 + 12.2 = 147.2 mW against 148 mW.
+
+The estimate counts the macros only, and two smaller terms are left to the derivative's sign-off. The
+write-data muxes add a load to every shadow output, which switches with every shadow load, although outside
+schedule writes the muxes hold their outputs, and with them the write pins, still. Against that, the address,
+chip enable and clock gate of the three macros taken out no longer switch. Neither term has a figure until the
+sign-off runs measure it.
+
+Every power figure of the derivative is an estimate. The kit's model charges the same energy per access at
+either width, while a real macro of twice the word draws more per access, so the macro saving above is an upper
+bound, and the derivative's sign-off checks its goals on the kit's model only. The global's goal has 1.46 mW in
+hand, which a real wide macro would use up if it drew about 18% more on its clock edges than the model (3 x
+2.690 x 0.18 = 1.45 mW), and the quadrant's 1.76 mW about 22% more.
+
+The macro power check keeps its floor of 2.0 mW a macro at either width, because the floor is not a per-bit
+figure. The check proves that sign-off's power counts the clock-edge energy and leakage of every macro, and 2.0 mW
+lies below what the kit's model gives a macro of either width clocked every cycle, 2.82 mW at 1.0 GHz. A wide
+macro should read 2.819 mW and the pin switching of both its halves, about 2.91 to 3.25 mW from release 1.0's
+pairs, so the check adds no macro power here either.

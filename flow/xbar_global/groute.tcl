@@ -25,17 +25,6 @@ detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/groute/congestion.rpt
 
-# Repair on the second route
-# Legalization moves cells in a crowded channel, and the second route's detours can then leave nets over
-# the transition limit. Where the settings ask for it, the nets are repaired again on its guides.
-if {$repair_after_reroute} {
-  estimate_parasitics -global_routing
-  repair_design
-  detailed_placement
-  check_placement
-  global_route -congestion_report_file $build_dir/groute/congestion.rpt
-}
-
 estimate_parasitics -global_routing
 check_endpoints $build_dir/groute/endpoints.rpt
 check_supplies VDD VSS
