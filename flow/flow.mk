@@ -68,7 +68,7 @@ SDC_xbar_global ?= $(call constraints_dir,xbar_global)/flow.sdc
 SDC_xbar_top ?= $(call constraints_dir,xbar_top)/flow.sdc
 
 # Back end of the partitions: clock tree, global route, detailed route, fill and GDS
-BACKEND_LIB := flow/lib/backend.tcl flow/lib/pin_metal.py
+BACKEND_LIB := flow/lib/backend.tcl flow/lib/pin_metal.py flow/lib/eco.tcl
 BACKEND_STAGES := cts groute route final
 PYTHON_EXE ?= python3
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -93,6 +93,9 @@ set place_density 0.60
 # Options of every setup repair from placement to global route.
 set setup_repair_options {}
 
+# Rounds of transition and hold repair on the routed wires (in the settings of a level that needs them)
+set route_repair_rounds 0
+
 # Clock tree
 # LVT buffers, the largest at the root. The platform prices clock wires at 51 ohm/um, where M5,
 # on which the trunks run with M4 and M6, has 19.

@@ -37,6 +37,8 @@ set setup_repair_options {-skip_buffer_removal}
 
 # Transition after routing
 # The first whole sign-off found 13 pins over the 75 ps limit at SS (worst 82.5 ps), all at the mouth of
-# the pair's channel, where the second global route, after legalization, had left nets up to 108 ps that no
-# repair saw. The nets are repaired once more on that route's guides.
-set repair_after_reroute 1
+# the pair's channel, where the routed nets detour; the flow's final figures showed them too. A second
+# transition repair on the last global route's guides crowded that mouth further (706 gcell edges over
+# capacity, 108 ps left). The nets are repaired on the routed wires instead, and only they are routed again.
+# One round left one new buffer's net at 81.9 ps, so there are two.
+set route_repair_rounds 2
