@@ -1125,9 +1125,10 @@ schedule store and select stage have their own RTL in ``rtl/wide/``, and the top
    * - Cells
      - at most 38,000 (quadrant), 46,000 (global) and 18,000 (top)
      - the same
-   * - Port budgets
+   * - Partition port budgets
      - as in Port budgets
-     - the same
+     - larger at the quadrant's cluster, load and scan pins and the global's tile pins, from the
+       derivative's top (see Timing at the partition pins)
 
 Macro mapping
 -------------
@@ -1335,8 +1336,44 @@ Timing at the partition pins
 ----------------------------
 
 Every partition input is still registered right behind its pin and every output comes from a register, so the
-port budgets, the port paths and the arcs of the partitions' timing views are release 1.0's in kind. The select
-path from ``IN`` and the active selects to ``OUT`` is untouched. What changes lies inside, around the macros.
+port paths and the arcs of the partitions' timing views are release 1.0's in kind. The select path from ``IN``
+and the active selects to ``OUT`` is untouched. What changes lies inside, around the macros.
+
+Some partition budgets are taken from the derivative's routed top, as the 1.2 GHz grade's were from its top
+(The 1.2 GHz grade, Partition budgets). The project's budget check found that the top takes more of the
+period at these pins than release 1.0's budgets leave it. Over three routes of the top it took up to 512.5 ps
+in and 555.1 ps out at the cluster pins against 450, 585.9 ps at the quadrant's load pins and 617.4 ps in and
+575.3 ps out at its scan pins against 600, and up to 684.3 ps in and 707.8 ps out at the tile pins against
+600. The top's share moves by up to 90 ps from one route to the next, because at 1.0 GHz its own timing leaves
+room and nothing in its flow holds these segments short. Each new budget is the largest share seen with 50 to
+75 ps in hand:
+
+.. list-table:: Partition budgets of the derivative that differ from release 1.0's (ps)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Pins
+     - In
+     - Out
+     - The partition keeps, less 30 ps
+   * - quadrant ``cluster_*``
+     - 580
+     - 620
+     - 390 in, 350 out
+   * - quadrant ``load_*``
+     - 660
+     -
+     - 310
+   * - quadrant ``scan_*`` (``scan_en`` with them)
+     - 680
+     - 650
+     - 290 in, 320 out
+   * - global ``tile_*``
+     - 740
+     - 760
+     - 230 in, 210 out
+
+The partitions' registers at the pins meet what is left. Every other group keeps release 1.0's budget.
 
 .. list-table:: Paths inside a partition that change
    :header-rows: 1

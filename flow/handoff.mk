@@ -29,12 +29,12 @@ handoff:
 	$(error no revision $(REVISION) in the $(if $(GRADE),1.2 GHz grade,wide-macro derivative), which hands off its final layouts alone: leave REVISION unset)
 else
 # Mode constraints of the wide-macro derivative
-# Its mode files read release 1.0's drivers and ports from the level's folder, above their own, and the
-# top's read release 1.0's mode files there as well, so the hand-off keeps that layout with those files
-# alone. A partition's mode files also read its own clocks.
+# Its mode files read release 1.0's drivers from the level's folder, above their own, and the top's read
+# release 1.0's ports and mode files there as well, so the hand-off keeps that layout with those files
+# alone. A partition's mode files read its own clocks and port budgets.
 WIDE_MODE_FILES := run.sdc load.sdc shift.sdc limits.sdc
-wide_release_files = drivers.sdc ports.sdc $(if $(filter xbar_top,$(1)),clocks.sdc run.sdc load.sdc shift.sdc)
-wide_own_files = $(WIDE_MODE_FILES) $(if $(filter xbar_top,$(1)),,clocks.sdc)
+wide_release_files = drivers.sdc $(if $(filter xbar_top,$(1)),ports.sdc clocks.sdc run.sdc load.sdc shift.sdc)
+wide_own_files = $(WIDE_MODE_FILES) $(if $(filter xbar_top,$(1)),,clocks.sdc ports.sdc)
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(BUILD)/xbar_top/$(handoff_stage)/xbar_top.gds \
     $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(handoff_views)/$(level).gds)

@@ -6,15 +6,15 @@ synth = "build/wide/xbar_global/synth/xbar_global.v"
 def = "build/wide/xbar_global/final/xbar_global.def"
 gds = "build/wide/xbar_global/final/xbar_global.gds"
 
-# Port budgets, derived in the constraints from the top's channel wiring
+# Port budgets of the derivative, derived in the constraints from its top's measured shares
 [[timing.port]]
 name = "clk_step"
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "tile_*"
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.740]
+output_ns = [0.0, 0.760]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

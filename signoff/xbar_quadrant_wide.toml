@@ -6,15 +6,15 @@ synth = "build/wide/xbar_quadrant/synth/xbar_quadrant.v"
 def = "build/wide/xbar_quadrant/final/xbar_quadrant.def"
 gds = "build/wide/xbar_quadrant/final/xbar_quadrant.gds"
 
-# Port budgets, derived in the constraints from the top's channel wiring
+# Port budgets of the derivative, derived in the constraints from its top's measured shares
 [[timing.port]]
 name = "clk_step"
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "cluster_*"
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.620]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -35,7 +35,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "load_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.660]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
@@ -45,8 +45,8 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

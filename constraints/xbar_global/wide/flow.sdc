@@ -11,5 +11,5 @@ source [file join $release drivers.sdc]
 # Mode select
 set_case_analysis 0 [get_ports scan_en]
 
-source [file join $release ports.sdc]
+source [file join $here ports.sdc]
 source [file join $release targets.sdc]

@@ -10,4 +10,4 @@ source [file join $release drivers.sdc]
 # scan_en is low outside shift, so scan flops take their D inputs and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-source [file join $release ports.sdc]
+source [file join $here ports.sdc]

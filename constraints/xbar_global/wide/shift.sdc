@@ -10,4 +10,4 @@ source [file join $release drivers.sdc]
 # scan_en is free: its change between shift and capture is timed at this clock with its port budget, into
 # every scan flop, clock gate test enable and macro write gate, and its transition is judged.
 
-source [file join $release ports.sdc]
+source [file join $here ports.sdc]

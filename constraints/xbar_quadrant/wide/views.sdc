@@ -4,4 +4,4 @@
 set step_period 1000
 set here [file dirname [info script]]
 source [file join $here clocks.sdc]
-source [file join [file dirname $here] ports.sdc]
+source [file join $here ports.sdc]
