@@ -13,7 +13,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "tile_*"
-input_ns = [0.0, 0.740]
+input_ns = [0.040, 0.740]
 output_ns = [0.0, 0.760]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4

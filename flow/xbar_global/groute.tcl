@@ -20,6 +20,12 @@ report_corner_timing groute_first $timing_corners
 # Repair on global-route parasitics
 repair_design
 repair_timing -setup {*}$setup_repair_options
+
+# Power recovery, where the settings give the share of paths with slack to give to it
+# Hold is repaired after it, on the resized cells.
+if {$recover_power ne ""} {
+  repair_timing -recover_power $recover_power -setup_margin $recover_power_margin
+}
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement

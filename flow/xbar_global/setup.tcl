@@ -93,6 +93,11 @@ set place_density 0.60
 # Options of every setup repair from placement to global route.
 set setup_repair_options {}
 
+# Power recovery at global route: the share of paths with slack that may give it up, and the setup
+# slack (ps) that they keep (in the settings of a level that needs it)
+set recover_power ""
+set recover_power_margin 0
+
 # Rounds of transition and hold repair on the routed wires (in the settings of a level that needs them)
 set route_repair_rounds 0
 

@@ -42,3 +42,11 @@ set setup_repair_options {-skip_buffer_removal}
 # capacity, 108 ps left). The nets are repaired on the routed wires instead, and only they are routed again.
 # One round left one new buffer's net at 81.9 ps, so there are two.
 set route_repair_rounds 2
+
+# Power
+# The first whole sign-off of the derivative's global drew 27.25 mW on the workload, over its goal of
+# 27.0 mW. Every path with more than 40 ps of setup slack at global route gives the rest to power,
+# before hold is repaired: on the same layout that took it to 26.46 mW (1,000 cells resized, 825 buffers
+# taken out, 1% of the cell area).
+set recover_power 100
+set recover_power_margin 40

@@ -22,7 +22,10 @@ set step_reference [at_mean_arrival clk_step]
 # in and 693.2 to 707.8 ps out over three routes of the top, its 500 ps and the 150 um of repeated wire
 # between the two west quadrants. The budgets are the larger shares with about 55 ps in hand, and the
 # partition keeps the rest less 30 ps of uncertainty, which its IN and OUT registers at the pins meet.
-set_input_delay {*}$step_reference -min 0 [get_ports tile_src*]
+# The earliest input is the top's earliest arrival less a margin: the derivative's top brings tile_src at
+# least 69 ps after the global's mean register clock at FF. Each bit fans out to the three datapaths' IN
+# registers, and with no input delay the hold buffers on its trunk would cost the setup of the others.
+set_input_delay {*}$step_reference -min 40 [get_ports tile_src*]
 set_input_delay {*}$step_reference -max 740 [get_ports tile_src*]
 set_output_delay {*}$step_reference -min 0 [get_ports tile_dst*]
 set_output_delay {*}$step_reference -max 760 [get_ports tile_dst*]
