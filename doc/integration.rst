@@ -178,3 +178,49 @@ block and the timing the chip must give it.
 The two grades are two separate layouts: a chip takes the GDS, abstract, models and netlist of the grade that
 it builds, never a mix. The insertion delay of the 1.2 GHz grade's models differs from release 1.0's, so the
 chip's clock tree must be balanced against the models of the grade it uses.
+
+Wide-macro derivative
+=====================
+
+Release 1.2 is the wide-macro derivative: the same exchange with each partition's schedule in three
+``fakeram7_256x256`` macros instead of six ``fakeram_256x128``. It drops into release 1.0's place. The outline,
+pin sides and positions, layers, supply pins, clocks, function, register map, programming sequence and
+latencies are release 1.0's, so the chip's floorplan, clock and power connections, compiled schedules and
+loader software serve it unchanged. ``CONFIG`` still reads six macros per partition, and the same
+``LOAD_TARGET`` values reach the same destinations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.0 (A0, B0)
+     - Release 1.2, wide-macro derivative
+   * - Hand-off
+     - ``make handoff`` (``REVISION=B0`` for B0), in ``build/handoff/REVISION``
+     - ``make handoff VARIANT=wide``, in ``build/wide/handoff``
+   * - Clocks, port budgets at the block's pins, resets
+     - ``clk_step`` 1000 ps, ``clk_ctrl`` 2000 ps, the budgets above
+     - the same
+   * - Hold uncertainty, data transition
+     - A0 6 ps and 100 ps, B0 10 ps and 75 ps
+     - 10 ps and 75 ps, from the first layout (one revision)
+   * - Constraints
+     - ``run.sdc``, ``load.sdc``, ``shift.sdc`` (B0 adds ``b0/limits.sdc``)
+     - ``wide/run.sdc``, ``wide/load.sdc``, ``wide/shift.sdc``, which read release 1.0's files from the folder
+       above them and end with ``wide/limits.sdc``
+   * - Scan
+     - 58 chains at the top's ports, 10 for each partition and 8 for the top, as the interface specification
+       gives them
+     - the same ports and chains, with other lengths: a quadrant's chains hold 2,177 flops and the global's
+       2,337, so test patterns must be generated again from the derivative's netlist
+   * - Power
+     - 181.0 mW on the workload (TT)
+     - lower, as the README's table of targets gives it; an estimate, since the macro's model charges the same
+       energy per access at either width
+
+The chip must take the derivative's GDS, abstract, timing models and netlist together, never mixed with
+release 1.0's. The derivative's partitions have other clock trees inside, so the insertion delay of its top
+model differs from release 1.0's, and the chip's clock tree must be balanced against the derivative's models.
+As in release 1.0, a scan test leaves the schedule memories unspecified, and the schedule must be loaded again
+before the exchange runs.

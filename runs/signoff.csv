@@ -44,6 +44,21 @@ xbar_global_b0,setup_slack_ns,0.124873
 xbar_global_b0,synth_cells,16070
 xbar_global_b0,timed_endpoints,19420
 xbar_global_b0,wire_length_um,259802
+xbar_global_wide,bench_steps_per_cycle,1
+xbar_global_wide,bench_workload_end_ns,24259
+xbar_global_wide,bench_workload_start_ns,20259
+xbar_global_wide,cell_area_um2,3675.55
+xbar_global_wide,core_area_um2,24939.9
+xbar_global_wide,die_area_um2,25790.9
+xbar_global_wide,excepted_endpoints,0
+xbar_global_wide,exceptions,1
+xbar_global_wide,hold_slack_ns,0.008372
+xbar_global_wide,period_ns,1
+xbar_global_wide,power_mw,26.4902
+xbar_global_wide,setup_slack_ns,0.063772
+xbar_global_wide,synth_cells,16962
+xbar_global_wide,timed_endpoints,19339
+xbar_global_wide,wire_length_um,291041
 xbar_quadrant,bench_steps_per_cycle,1
 xbar_quadrant,bench_workload_end_ns,24259
 xbar_quadrant,bench_workload_start_ns,20259
@@ -89,6 +104,21 @@ xbar_quadrant_b0,setup_slack_ns,0.146444
 xbar_quadrant_b0,synth_cells,13592
 xbar_quadrant_b0,timed_endpoints,18104
 xbar_quadrant_b0,wire_length_um,206266
+xbar_quadrant_wide,bench_steps_per_cycle,1
+xbar_quadrant_wide,bench_workload_end_ns,24259
+xbar_quadrant_wide,bench_workload_start_ns,20259
+xbar_quadrant_wide,cell_area_um2,3219.86
+xbar_quadrant_wide,core_area_um2,23130.6
+xbar_quadrant_wide,die_area_um2,23792.5
+xbar_quadrant_wide,excepted_endpoints,0
+xbar_quadrant_wide,exceptions,1
+xbar_quadrant_wide,hold_slack_ns,0.007059
+xbar_quadrant_wide,period_ns,1
+xbar_quadrant_wide,power_mw,25.7861
+xbar_quadrant_wide,setup_slack_ns,0.131451
+xbar_quadrant_wide,synth_cells,15011
+xbar_quadrant_wide,timed_endpoints,18023
+xbar_quadrant_wide,wire_length_um,218234
 xbar_top,bench_steps_per_cycle,1
 xbar_top,bench_workload_end_ns,24259
 xbar_top,bench_workload_start_ns,20259

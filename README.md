@@ -1,8 +1,9 @@
 # Daet-XBAR
 
 Daet-XBAR is the scheduled net-exchange crossbar of an emulator compute chip, built on ASAP7 in two speed
-grades: release 1.0 at 1.0 GHz and the 1.2 GHz grade of release 1.1, the same block with its step clock at
-833 ps. Every step, each of its destination bits takes one source bit, as a compiled schedule in 30 on-chip
+grades and a lower-power derivative: release 1.0 at 1.0 GHz, the 1.2 GHz grade of release 1.1, the same block
+with its step clock at 833 ps, and the wide-macro derivative of release 1.2, release 1.0's exchange with each
+partition's schedule in three 256-bit macros instead of six 128-bit ones. Every step, each of its destination bits takes one source bit, as a compiled schedule in 30 on-chip
 schedule memories says, so that the 32 emulation clusters and the tile network exchange their bits at a
 fixed latency with one step completed every cycle. The design has three levels: a quadrant partition
 (`xbar_quadrant`, eight clusters, six 256x128 schedule macros), hardened once and placed four times, a
@@ -16,6 +17,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the design review is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
+
+Release 1.2 adds the wide-macro derivative: the same function, ports, register map, programming sequence,
+latencies, outlines, pin sides and positions, layers and clocks as release 1.0, with each partition's schedule
+in three `fakeram7_256x256` macros. It is built with `VARIANT=wide` into `build/wide/` from its own RTL files
+(`rtl/wide/`, listed in `designs/LEVEL_wide.json`), `constraints/LEVEL/wide/`, `flow/LEVEL/wide.tcl` and the
+sign-off configurations `signoff/LEVEL_wide.toml`, which include the derivative's locked limits. Like the grade
+it is built to the revised fast-corner guidance (10 ps of hold uncertainty, 75 ps of data transition) from its
+first layout and has one revision. Its floorplans were chosen from trials through placement and global route
+(runs/wide/floorplan.rst), and its closure is in runs/wide/closure.rst. The whole sign-off run of release 1.2's
+commit is recorded in runs/wide/release_1_2.rst, and the derivative's column comes from it. Its power figures rest on the
+macro's typical-only model, which charges the same energy per access at either width, and are estimates.
 
 Release 1.1 adds the 1.2 GHz grade: the same RTL, function, ports, latencies in step-cycles, outlines, pin
 sides and layers, with `clk_step` at 833 ps and `clk_ctrl` at 1666 ps, built with `GRADE=1200` into its own
@@ -95,8 +107,11 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make scan-enable`, `make macro-power` | `scan_en`'s worst paths and tree transition in each level's shift mode (`REVISION=B0` for B0), and each macro's power from the partitions' runs against 2.0 mW |
 | `make handoff` | the hand-off files of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), `REVISION=B0` for B0's; see [doc/integration.rst](doc/integration.rst) |
 | `make TARGET GRADE=1200` | any target above for the 1.2 GHz grade, in `build/g1200/` (`make signoff GRADE=1200` has no B0 steps and adds `make hold-cells` and `make boundary-budgets`) |
+| `make TARGET VARIANT=wide` | any target above for the wide-macro derivative, in `build/wide/` (`make signoff VARIANT=wide` has no B0 steps and adds the grade's checks and `make wide-hazards`) |
+| `make wide-hazards`, `make wide-hazards-cases` | the derivative's directed tests of its schedule writes (resets at every beat, both halves of a word, the forbidden `load_mode` sequence), and the broken stores that they must fail |
+| `make congestion-maps`, `make ir-placed` | each partition's congestion map after global route, and its IR drop at placement, to compare floorplans |
 | `make hold-cells`, `make boundary-budgets` | each level's hold buffers against 10% of its logic area, and the top's share of the period at every partition pin group against the partition's budget |
-| `make ci` | the landing checks of both grades; this is the test command that CI runs |
+| `make ci` | the landing checks of both grades and the derivative; this is the test command that CI runs |
 
 ## Closed for release 1.1
 
