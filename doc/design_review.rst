@@ -258,9 +258,8 @@ The wide-macro derivative
 The derivative's plan was reviewed in the same way, against the requirements, the released specification and
 the release 1.0 figures, working from the kit's views of the wide macro. These rows cover its channels, its
 grid, its power goals and the schedule write, and their status gives each covering check that has been run,
-with its record. The whole sign-off of the derivative's three levels, its flat timing and the project's checks
-on its layouts (macro power, the ``scan_en`` report, scan shift and four-state runs, floorplan checks, SLVT
-share, hold cells and partition budgets) are still to be run, so every part of a row that they cover is open.
+with its record. The release run of the derivative (*Release 1.2: the wide-macro derivative's whole sign-off*,
+in runs/wide/) takes its three levels through their whole sign-off, flat timing and the project's checks.
 W5 is graded serious, as R2 is, because a derived macro count would refuse schedule writes in normal use. W4
 needs the forbidden ``load_mode`` sequence and stays minor, as R12, which needs a step reset at the wrong
 moment, does.
@@ -290,9 +289,11 @@ moment, does.
      - trial global routes of the global's pair as MY | R0 and as R180 | R0 on both grids, trial routes of the
        two on the grade's grid and of the quadrant, then the routed overflow and DRC of the derivative's
        sign-off runs
-     - Trials run (*Floorplan trials of the wide-macro derivative*). The global's channel routed with no
-       violation as MY | R0 (T1) and as R180 | R0 (T2), and T2, with half the overflow, was chosen. Sign-off
-       open.
+     - Run. In the trials (*Floorplan trials of the wide-macro derivative*) the global's channel routed with no
+       violation as MY | R0 (T1) and as R180 | R0 (T2), and T2, with half the overflow, was chosen. Its first
+       whole sign-off found 13 pins over the transition limit at the channel's mouth, which a repair on the
+       routed wires closed (*Closure of the wide-macro derivative*). Both partitions' sign-off runs end in
+       SIGNOFF PASS with no router or DRC violation.
    * - W2
      - Release 1.0's global dropped 0.93% of its 1% share in the channel of a macro pair, where the shadow
        registers sit. The derivative's pair puts twice the shadow registers there (512) on the same grid. The
@@ -306,7 +307,7 @@ moment, does.
      - Placement run (*Floorplan trials of the wide-macro derivative*). The global's chosen floorplan dropped
        4.5 mV (VDD) and 4.7 mV (VSS), against 7.0 and 5.7 mV as MY | R0 and 10.8 and 11.8 mV on release 1.0's
        grid. The quadrant dropped 11.0 and 11.1 mV, about 10% above release 1.0's at two thirds of the power.
-       Sign-off open.
+       Sign-off measured 0.63% in the quadrant and 0.28% in the global, against 1%.
    * - W3
      - The plan first set each partition's goal at 27.5 mW and counted 2.9 mW saved per macro. Five partitions
        at 27.5 mW and the top's own 12.2 mW make 149.7 mW, above the top's 148 mW, so every partition could
@@ -319,7 +320,9 @@ moment, does.
        macro, which is no figure per bit.
      - the power goal of each derivative sign-off, and ``make VARIANT=wide macro-power`` (each wide macro
        against 2.0 mW) and its broken case
-     - Open.
+     - Run for the partitions: 25.79 mW in the quadrant and 26.49 mW in the global, whose first layout drew
+       27.25 mW until power recovery (*Closure of the wide-macro derivative*). Every wide macro draws 2.92 to
+       3.17 mW, and the broken case fails. The top's goal is judged by its own sign-off run.
    * - W4
      - ``load_mode`` is lowered while a schedule write is pending, and ``step_run`` rises in the cycle in which
        the beats start. The first e0 read lands between the load read and the write, so the kept half can take
@@ -341,4 +344,5 @@ moment, does.
        macro count.
      - the directed testbench (``CONFIG``, and every refused and accepted target), and the locked testbench on
        the derivative's RTL and netlists (the derivative's sign-off function checks)
-     - Directed testbench run, passes. Locked testbench open.
+     - Run. The directed testbench passes, and the locked testbench passes on the derivative's RTL and netlists
+       in both partitions' sign-off runs, with 96.7% of the mutants caught and full line and branch coverage.

@@ -167,3 +167,19 @@ xbar_top_b0,setup_slack_ns,0.060736
 xbar_top_b0,synth_cells,3933
 xbar_top_b0,timed_endpoints,15562
 xbar_top_b0,wire_length_um,249123
+xbar_top_wide,bench_steps_per_cycle,1
+xbar_top_wide,bench_workload_end_ns,24259
+xbar_top_wide,bench_workload_start_ns,20259
+xbar_top_wide,cell_area_um2,1921.26
+xbar_top_wide,core_area_um2,134582
+xbar_top_wide,die_area_um2,135378
+xbar_top_wide,excepted_endpoints,12
+xbar_top_wide,exceptions,8
+xbar_top_wide,hold_slack_ns,0.009604
+xbar_top_wide,max_delays_ns,3
+xbar_top_wide,period_ns,1
+xbar_top_wide,power_mw,141.901
+xbar_top_wide,setup_slack_ns,0.0976
+xbar_top_wide,synth_cells,3933
+xbar_top_wide,timed_endpoints,15562
+xbar_top_wide,wire_length_um,252279

@@ -34,7 +34,7 @@ pair                   MY | R0      R180 | R0    MY | R0      R180 | R0
 grid, M5 / M6 pitch    2.7 / 5.4    2.7 / 5.4    5.4 / 10.8   5.4 / 10.8
 placed setup (SS)      +202.0 ps    +168.3 ps    +157.3 ps    +155.5 ps
 edges over capacity,   257, 660     98, 358      82, 130      34, 81
-first and after repair
+first, after repair
 global route, setup    +135.7 ps    +99.4 ps     +100.9 ps    +115.3 ps
 SS, hold FF            +8.0 ps      +8.0 ps      +8.4 ps      +8.1 ps
 routed, setup SS,      +145.4 ps    +129.8 ps    not routed   not routed
