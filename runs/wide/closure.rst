@@ -66,30 +66,36 @@ the whole run of the final layout has the figure in the README's table.
 Clock offset of the top to its partitions
 -----------------------------------------
 
-The top's tree builder balances each partition's clock pin by the latest register of its view. On the final
-layout the partitions' registers still come later than the top's own. From the flow's final figures (the
-partition pin's arrival plus its view's latest register, against the top's latest register; the mean of each
-against the top's mean):
+The top's tree builder balances each partition's clock pin by the latest register of its view. Flat timing
+gives the real arrivals: with every level's final netlist and sign-off's extraction, in the run mode, we took
+the mean of the early and late clock arrival at every fourteenth register of each level (156 to 165 a level,
+a one-off script on the flat design of ``make flat-timing``):
 
-==========  ====================  ====================
-Corner      latest to latest      mean to mean
-==========  ====================  ====================
-SS          +11.9 to +23.5 ps     +16.1 to +26.9 ps
-FF          +9.7 to +19.0 ps      +12.1 to +16.1 ps
-==========  ====================  ====================
+==========  ================  ==============  ==============  ==============  ==============  ==============
+Corner      top's registers   u_quadrant0     u_quadrant1     u_quadrant2     u_quadrant3     u_global
+==========  ================  ==============  ==============  ==============  ==============  ==============
+SS          495.2 ps          484.6 (-10.6)   489.6 (-5.6)    488.3 (-6.9)    488.5 (-6.7)    488.9 (-6.3)
+FF          313.0 ps          307.5 (-5.5)    304.6 (-8.4)    314.1 (+1.1)    316.3 (+3.3)    311.1 (-1.9)
+==========  ================  ==============  ==============  ==============  ==============  ==============
 
-The offset costs hold delay on every input into a partition that counts from the top's reference, most of
-all on the cluster inputs. We tried moving each partition pin up its branch to the tree net whose arrival
-puts the partition's latest register nearest the top's latest (a one-off script after the tree was built).
-No partition moved: on every branch the next net up arrives earlier than the pin by more than twice the
-offset, so each move would have overshot. The offset is kept. The top's hold buffers take 9.22% of its logic
-cell area (2,521 cells), under the 10% limit, most of them on ``trace_in`` into the top's own trace registers
-and on ``cluster_src``; release 1.0's top had 8.2% and the grade's 8.9%.
+The partitions' registers are clocked within 11 ps of the top's own at both corners, mostly a little before
+them, where the 1.2 GHz grade's top clocked them 25 to 30 ps after its own at SS. So the offset costs the
+inputs into the partitions no hold delay here. The flow's own figures, which add each view's latest register
+to the arrival at the partition's pin, read the partitions 12 to 27 ps late at SS; a view's latest register
+overstates the mean of the registers that the flat design times.
+
+Before the flat figures were at hand we also tried moving each partition pin up its branch to the tree net
+whose arrival, on the flow's figures, would put the partition's latest register nearest the top's latest (a
+one-off script after the tree was built). No partition moved: on every branch the next net up arrives earlier
+than the pin by more than twice the offset that the flow reads, so each move would have overshot.
+
+The top's hold buffers take 9.22% of its logic cell area (2,521 cells), under the 10% limit. Most of them
+are on ``trace_in`` into the top's own trace registers and on ``cluster_src``, whose least input delay of 0
+counts from the mean clock arrival at the top's registers, about 313 ps into the tree at FF; release 1.0's
+top had 8.2% and the grade's 8.9%.
 
 Not done
 --------
 
-- No other way to reduce the offset was tried, such as delaying the top's own register tree by a buffer at
-  its branch roots.
 - The partition budgets hold three routes of the top; a route that takes more than the 50 ps in hand would
   fail the budget check again.
