@@ -25,8 +25,11 @@ in three `fakeram7_256x256` macros. It is built with `VARIANT=wide` into `build/
 sign-off configurations `signoff/LEVEL_wide.toml`, which include the derivative's locked limits. Like the grade
 it is built to the revised fast-corner guidance (10 ps of hold uncertainty, 75 ps of data transition) from its
 first layout and has one revision. Its floorplans were chosen from trials through placement and global route
-(runs/wide/floorplan.rst), and its closure is in runs/wide/closure.rst. The whole sign-off run of release 1.2's
-commit is recorded in runs/wide/release_1_2.rst, and the derivative's column comes from it. Its power figures rest on the
+(runs/wide/floorplan.rst), and its closure is in runs/wide/closure.rst. Release 1.2 is signed off: one
+`make signoff VARIANT=wide` from a clean checkout of the release commit 2d6299c, with an empty build folder,
+ended in SIGNOFF PASS for `xbar_quadrant_wide`, `xbar_global_wide` and `xbar_top_wide`, with the derivative's
+flat timing, `scan_en` report, project checks and hand-off (runs/wide/release_1_2.rst). The derivative's
+column comes from that run. Its power figures rest on the
 macro's typical-only model, which charges the same energy per access at either width, and are estimates.
 
 Release 1.1 adds the 1.2 GHz grade: the same RTL, function, ports, latencies in step-cycles, outlines, pin
@@ -56,31 +59,31 @@ its worst paths and transition recorded before and after (runs/scan_enable.rst);
 from the runs and confirmed against 2.0 mW (runs/macro_power.csv); the clock tree buffers that drove
 nothing, removed in the flow; and review rows R11 and R14 covered by the runs, with R21 and R22 added.
 
-| Target | Limit | A0 | B0 | 1.2 GHz grade (runs/release_1_1.rst) | Source (1.0 GHz) |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +156.0 ps, global +124.9 ps, top +60.7 ps; flat +57.6 ps | +146.4, +124.9, +60.7 ps; flat +57.6 ps | quadrant +46.0 ps, global +29.2 ps, top +23.5 ps; flat +19.4 ps (833 ps) | runs/release_1_0.rst |
-| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +9.5, +8.2, +11.5 ps; flat +8.2 ps | +7.3, +6.3, +7.5 ps; flat +6.3 ps | +7.3, +6.3, +8.5 ps at 10 ps; flat +6.3 ps | same |
-| Shift mode, `scan_en` free at 10 ns | slack >= 0 | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup +8320.8 / +8648.0 / +7954.5 ps (top flat), hold +21.1 / +40.2 / +56.8 ps; its tree's transition 49.3 / 49.5 / 49.5 ps | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup the same as A0's, hold +17.1 / +36.2 / +52.8 ps; transition 49.3 / 49.5 / 49.5 ps | setup +8894.9 / +8823.9 / +687.3 ps; worst `scan_en` setup +8894.3 / +8824.0 / +8418.0 (top flat) ps, hold +15.5 / +47.6 / +49.8 ps; transition 47.5 / 49.5 / 49.5 ps | runs/scan_enable.rst |
-| Data transition | 100 ps (A0), 75 ps (B0) | worst 58.8, 59.5, 59.7 ps | worst 58.8, 59.5, 59.7 ps | limit 75 ps; worst 53.4, 56.8, 56.1 ps | runs/release_1_0.rst |
-| Clock transition, skew | 60 ps; port registers within 50 ps | slew 33.1 / 31.1 / 32.7 ps; port skew 31.9 / 11.8 / 17.0 ps | the same | slew 32.4 / 33.3 / 34.1 ps; port skew 12.1 / 16.3 / 17.6 ps | same |
-| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | 600 MHz (1666 ps): in the top's figures above | doc/interface.rst, runs/release_1_0.rst |
-| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | the same RTL | 1.0, the same RTL | bench in every sign-off run |
-| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | the same RTL | the same RTL and locked bench | bench |
-| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | 40 / 50 / 55% of 833 ps, 45% of 1666 ps: met in every mode at each level and flat; partition budgets within the top's shares (`make boundary-budgets`) | constraints/, runs/release_1_0.rst |
-| Static IR drop | 1% a level | 0.50%, 0.93%, 0.61% | the same | 0.60%, 0.37%, 0.73% at 833 ps | same |
-| DRC, router violations | none | 0 and 0 at every level | the same | 0 and 0 at every level | same |
-| Die area (goal at RTL freeze) | 23,800 / 25,800 / 135,400 um2 | 23,792.5 / 25,790.9 / 135,378.4 um2 | the same outlines | the same outlines | same |
-| SLVT share | <= 32% per level | 2.2%, 2.7%, 0.4% (placed) | the same | 4.7%, 0.3%, 1.3% (placed) | `make count-vt` in the same run |
-| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 48.7% routed) | the same | 46.0%, 44.0% (49.8% and 49.2% routed) | runs/placement.rst, runs/release_1_0.rst |
-| Channels between partitions | <= 12 um | 7.72 to 9.72 um | the same | the same floorplan | doc/plan.rst (Floorplan) |
-| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | the same | the same | doc/plan.rst (Floorplan) |
-| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | held by every level's sign-off routing check | runs/release_1_0.rst |
-| Cells | 19,000 / 23,000 / 9,000 planned | 21,698 / 26,493 / 14,462 placed (taps included) | 21,698 / 26,494 / 14,462 | 21,948 / 27,660 / 15,493 placed | same |
-| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | - (one revision) | `make b0-check`, runs/release_1_0.rst |
-| Hold cells | < 10% of the logic cell area | 2.9%, 2.5%, 8.2% | the same | 3.0%, 2.9%, 8.9% (`make hold-cells`) | `make b0-check` |
-| Power (workload, TT) | recorded | 33.7 / 34.0 mW, top 181.0 mW with the partitions | 33.7 / 34.0 mW, top 181.0 mW | 39.9 / 41.4 mW, top 215.6 mW with the partitions, workload at 833 ps | runs/release_1_0.rst |
-| Macro power | 2.0 mW per macro assumed | quadrant 2.899 to 2.929 mW, global 2.863 to 3.096 mW a macro (17.5 and 17.7 mW for six); none below 2.0 mW, none added | the same | quadrant 3.388 to 3.580 mW, global 3.398 to 3.645 mW a macro; none below 2.0 mW | runs/macro_power.csv |
-| Mutants, coverage | sign-off bars, 90% | partitions 96.7% (95% control), top 100%; lines 100%, branches 100% / 100% / 99.2% | the same RTL and bench | the same RTL and bench, partitions 96.7% (95% control) | same |
+| Target | Limit | A0 | B0 | 1.2 GHz grade (runs/release_1_1.rst) | Wide-macro derivative, release 1.2 (runs/wide/release_1_2.rst) | Source (1.0 GHz) |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty (55 ps between the clocks) | slack >= 0 | quadrant +156.0 ps, global +124.9 ps, top +60.7 ps; flat +57.6 ps | +146.4, +124.9, +60.7 ps; flat +57.6 ps | quadrant +46.0 ps, global +29.2 ps, top +23.5 ps; flat +19.4 ps (833 ps) | quadrant +131.5 ps, global +63.8 ps, top +97.6 ps; flat +102.5 ps | runs/release_1_0.rst |
+| Hold at FF | slack >= 0 at 6 ps (A0), 10 ps (B0), 25 ps more between the clocks | +9.5, +8.2, +11.5 ps; flat +8.2 ps | +7.3, +6.3, +7.5 ps; flat +6.3 ps | +7.3, +6.3, +8.5 ps at 10 ps; flat +6.3 ps | +7.1, +8.4, +9.6 ps at 10 ps; flat +7.5 ps | same |
+| Shift mode, `scan_en` free at 10 ns | slack >= 0 | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup +8320.8 / +8648.0 / +7954.5 ps (top flat), hold +21.1 / +40.2 / +56.8 ps; its tree's transition 49.3 / 49.5 / 49.5 ps | setup +8321.3 / +8647.9 / +849.7 ps; worst `scan_en` setup the same as A0's, hold +17.1 / +36.2 / +52.8 ps; transition 49.3 / 49.5 / 49.5 ps | setup +8894.9 / +8823.9 / +687.3 ps; worst `scan_en` setup +8894.3 / +8824.0 / +8418.0 (top flat) ps, hold +15.5 / +47.6 / +49.8 ps; transition 47.5 / 49.5 / 49.5 ps | setup +8534.3 / +8590.7 / +847.1 ps; worst `scan_en` setup +8535.2 / +8591.1 / +7862.9 (top flat) ps, hold +42.7 / +51.6 / +33.8 ps; transition 39.1 / 42.3 / 42.3 ps | runs/scan_enable.rst |
+| Data transition | 100 ps (A0), 75 ps (B0) | worst 58.8, 59.5, 59.7 ps | worst 58.8, 59.5, 59.7 ps | limit 75 ps; worst 53.4, 56.8, 56.1 ps | limit 75 ps; worst 51.8, 66.9, 62.6 ps | runs/release_1_0.rst |
+| Clock transition, skew | 60 ps; port registers within 50 ps | slew 33.1 / 31.1 / 32.7 ps; port skew 31.9 / 11.8 / 17.0 ps | the same | slew 32.4 / 33.3 / 34.1 ps; port skew 12.1 / 16.3 / 17.6 ps | slew 31.9 / 33.0 / 27.2 ps; port skew 13.2 / 15.6 / 11.0 ps | same |
+| Control clock 500 MHz, synchronous, pins within 25 ps of the step clock | slack >= 0 | in the top's figures above | the same | 600 MHz (1666 ps): in the top's figures above | in the top's figures above | doc/interface.rst, runs/release_1_0.rst |
+| Steps per cycle, sustained | >= 1.0 | 1.0 (`+test=workload`) | the same RTL | 1.0, the same RTL | 1.0, the same bench | bench in every sign-off run |
+| Latency local, quadrant to quadrant, trace | <= 3, <= 9, exactly 2 | 2, 8, 2, checked bit by bit in every run | the same RTL | the same RTL and locked bench | the same locked bench, on the derivative's RTL | bench |
+| Port budgets (clusters 400, tile 500, trace 550, AXI 900 ps) | in every mode | met in every mode at each level and flat | the same | 40 / 50 / 55% of 833 ps, 45% of 1666 ps: met in every mode at each level and flat; partition budgets within the top's shares (`make boundary-budgets`) | met in every mode at each level and flat; partition budgets from the derivative's top, within its shares (`make boundary-budgets`) | constraints/, runs/release_1_0.rst |
+| Static IR drop | 1% a level | 0.50%, 0.93%, 0.61% | the same | 0.60%, 0.37%, 0.73% at 833 ps | 0.63%, 0.28%, 0.55% | same |
+| DRC, router violations | none | 0 and 0 at every level | the same | 0 and 0 at every level | 0 and 0 at every level | same |
+| Die area (goal at RTL freeze) | 23,800 / 25,800 / 135,400 um2 | 23,792.5 / 25,790.9 / 135,378.4 um2 | the same outlines | the same outlines | the same outlines | same |
+| SLVT share | <= 32% per level | 2.2%, 2.7%, 0.4% (placed) | the same | 4.7%, 0.3%, 1.3% (placed) | 0.4%, 0.8%, 0.6% (placed) | `make count-vt` in the same run |
+| Starting utilization | quadrant 46%, global 44% | 46.0%, 44.0% (50.1% and 48.7% routed) | the same | 46.0%, 44.0% (49.8% and 49.2% routed) | 46.2%, 44.1% (50.5% and 48.7% routed) | runs/placement.rst, runs/release_1_0.rst |
+| Channels between partitions | <= 12 um | 7.72 to 9.72 um | the same | the same floorplan | the same top floorplan; pair channels 20.05 um (quadrant) and 12 um (global) | doc/plan.rst (Floorplan) |
+| Die aspect | 1.2:1, wider east-west | 403.056 x 335.880 um, 1.200:1 | the same | the same | the same | doc/plan.rst (Floorplan) |
+| Routing layers | partitions M1-M6, top M1-M7 | held by every level's sign-off routing check | the same | held by every level's sign-off routing check | held by every level's sign-off routing check | runs/release_1_0.rst |
+| Cells | 19,000 / 23,000 / 9,000 planned | 21,698 / 26,493 / 14,462 placed (taps included) | 21,698 / 26,494 / 14,462 | 21,948 / 27,660 / 15,493 placed | 23,646 / 27,032 / 15,237 placed | same |
+| B0 change budget | < 4% of cells per level | - | 1 / 1 / 0 cells changed | - (one revision) | - (one revision) | `make b0-check`, runs/release_1_0.rst |
+| Hold cells | < 10% of the logic cell area | 2.9%, 2.5%, 8.2% | the same | 3.0%, 2.9%, 8.9% (`make hold-cells`) | 1.5%, 2.3%, 9.2% (`make hold-cells`) | `make b0-check` |
+| Power (workload, TT) | recorded | 33.7 / 34.0 mW, top 181.0 mW with the partitions | 33.7 / 34.0 mW, top 181.0 mW | 39.9 / 41.4 mW, top 215.6 mW with the partitions, workload at 833 ps | 25.8 / 26.5 mW (goals 27.0), top 141.9 mW with the partitions (goal 148), against release 1.0's 33.7 / 34.0 / 181.0 mW; estimates on the macro's model | runs/release_1_0.rst |
+| Macro power | 2.0 mW per macro assumed | quadrant 2.899 to 2.929 mW, global 2.863 to 3.096 mW a macro (17.5 and 17.7 mW for six); none below 2.0 mW, none added | the same | quadrant 3.388 to 3.580 mW, global 3.398 to 3.645 mW a macro; none below 2.0 mW | quadrant 2.923 to 3.002 mW, global 2.983 to 3.165 mW a macro (8.92 and 9.13 mW for three); none below 2.0 mW | runs/macro_power.csv |
+| Mutants, coverage | sign-off bars, 90% | partitions 96.7% (95% control), top 100%; lines 100%, branches 100% / 100% / 99.2% | the same RTL and bench | the same RTL and bench, partitions 96.7% (95% control) | partitions 96.7% (95% control), top 93.3% (95% control); lines 100%, branches 100% / 100% / 99.2% | same |
 
 ## RTL freeze
 
@@ -113,6 +116,23 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make hold-cells`, `make boundary-budgets` | each level's hold buffers against 10% of its logic area, and the top's share of the period at every partition pin group against the partition's budget |
 | `make ci` | the landing checks of both grades and the derivative; this is the test command that CI runs |
 
+## Closed for release 1.2
+
+- The wide-macro derivative's three configurations, `xbar_quadrant_wide`, `xbar_global_wide` and
+  `xbar_top_wide`, end in SIGNOFF PASS with their power goals (25.8 and 26.5 mW against 27.0 a partition,
+  141.9 mW against 148 at the top, where release 1.0 draws 181.0 mW), with flat timing of every mode, the
+  `scan_en` report, scan shift, the four-state runs, the floorplan and scan checks, the SLVT share, hold cells
+  under 10%, the partition budgets against the top and the macro power (runs/wide/release_1_2.rst).
+- The derivative's own directed tests of its schedule writes pass, and each of their four broken stores
+  fails (`make wide-hazards`, `make wide-hazards-cases`); the locked testbench passes on the derivative's RTL
+  and netlists.
+- The floorplans were chosen from trials through placement and global route, with congestion maps, placed
+  timing against release 1.0's and the drop at placement (runs/wide/floorplan.rst).
+- Release 1.0 and the 1.2 GHz grade stand at release 1.2's commit: every A0 and B0 DEF of release 1.0 and
+  every final DEF of the grade built from a clean checkout of it equals, byte for byte, the one that release
+  1.1's commit e32c7e4 builds (runs/wide/release_1_2.rst).
+- CI adds the derivative's locks, its directed tests and the early sign-off of its three levels.
+
 ## Closed for release 1.1
 
 - The 1.2 GHz grade's three configurations, `xbar_quadrant_1200`, `xbar_global_1200` and `xbar_top_1200`, end
@@ -132,6 +152,18 @@ command, which is the project's sign-off. Everything under `build/` is made from
 
 Nothing of the specification is unmet, and `tb/pending` is empty. What remains open or rests on an
 estimate:
+
+- In the derivative's top three mutants survive the locked testbench (93.3% caught, 95% of the control
+  mutants, above the 90% bar): the shadow gates of a macro held open (`keep_open` stuck at 1, and
+  `shadow_open` stuck at 1) and `shadow_open` set during reset. Held-open shadow gates change the kept half
+  only when a step read lands between a load read and its write, the sequence of review row W4, which the
+  locked testbench never drives at the top; the derivative's own testbench drives it at the schedule store,
+  not at the top, so these mutants are not yet answered by a test of the top.
+- The derivative's partition budgets at the cluster, load, scan and tile pins are the largest shares that
+  three routes of its top took, with 50 to 75 ps in hand, since nothing in the top's flow holds those
+  segments short (runs/wide/closure.rst).
+- Every power figure of the derivative is an estimate: the wide macro's model charges the same energy per
+  access as the 128-bit macro's.
 
 - In the 1.2 GHz grade the top's hold buffers take 8.9% of its logic cell area against the limit of 10%,
   most of them on the trace and cluster inputs, whose earliest times count from a reference register of a
