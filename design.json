@@ -4,6 +4,7 @@
     "rtl/xbar_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
     "rtl/schedule_ram.sv",
     "rtl/step_control.sv",
     "rtl/schedule_store.sv",

@@ -4,6 +4,7 @@
     "rtl/xbar_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
     "rtl/wide/schedule_ram_wide.sv",
     "rtl/step_control.sv",
     "rtl/wide/schedule_store_wide.sv",

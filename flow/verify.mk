@@ -1,4 +1,4 @@
-# Scan shift and four-state simulations of the placed netlists and the top's RTL
+# Scan shift, four-state and control reset simulations of the placed netlists and the top's RTL
 
 VERIFY := $(BUILD)/verify
 YOSYS ?= yosys
@@ -23,7 +23,7 @@ $(CELL_MODELS):
 
 .PHONY: verify scan-shift four-state scan-shift-cases four-state-cases
 
-verify: scan-shift four-state scan-shift-cases four-state-cases
+verify: scan-shift four-state scan-shift-cases four-state-cases control-reset control-reset-cases
 
 # Scan shift through every chain of a placed level
 # The top's chains run through the partitions, so their placed netlists come along.
@@ -47,7 +47,8 @@ four-state: four-state-xbar_top $(foreach level,$(PARTITIONS),four-state-$(level
 
 .PHONY: four-state-xbar_top four-state-xbar_top-placed
 four-state-xbar_top: $(RTL_xbar_top) $(SIMULATION_MODELS) tests/four_state/xbar_top_tb.sv $(FOUR_STATE_SCRIPTS)
-	$(PYTHON) scripts/four_state.py --level xbar_top $(call four_state_options,xbar_top)--out $(VERIFY)/four_state/xbar_top --simulate "$(SIMULATE_RTL)"
+	$(PYTHON) scripts/four_state.py --level xbar_top --models $(CELL_MODELS) $(call four_state_options,xbar_top)--out $(VERIFY)/four_state/xbar_top \
+	  --simulate "$(SIMULATE_RTL)"
 
 four-state-xbar_top-placed: $(foreach level,$(LEVELS),$(call database,$(level),place)) $(SIMULATION_MODELS) \
     tests/four_state/xbar_top_tb.sv $(FOUR_STATE_SCRIPTS)
@@ -105,7 +106,7 @@ four-state-cases: $(call database,xbar_quadrant,place) $(SIMULATION_MODELS) $(RT
 	@$(PYTHON) tests/cases/four_state_unreset.py --kind netlist --source $(call placed_netlist,xbar_quadrant) \
 	  --models $(SIMULATION_MODELS) --out $(CASE_DIR)/unreset_netlist.v
 	@$(call expect_failure,unreset_rtl,step_index is unknown,$(PYTHON) scripts/four_state.py --level xbar_top \
-	  $(call four_state_options,xbar_top)--replace rtl/step_sequencer.sv=$(CASE_DIR)/unreset_rtl/step_sequencer.sv --out $(CASE_DIR)/unreset_rtl \
+	  --models $(CELL_MODELS) $(call four_state_options,xbar_top)--replace rtl/step_sequencer.sv=$(CASE_DIR)/unreset_rtl/step_sequencer.sv --out $(CASE_DIR)/unreset_rtl \
 	  --simulate "$(SIMULATE_RTL)")
 	@$(call expect_failure,unreset_netlist,cluster_dst is unknown,$(PYTHON) scripts/four_state.py \
 	  --level xbar_quadrant --netlist $(CASE_DIR)/unreset_netlist.v --models $(CELL_MODELS) \
@@ -149,3 +150,29 @@ wide-hazards-cases: $(HAZARD_SOURCES) tests/cases/wide_store_broken.py
 	@$(call hazard_case,write_address,FAIL load_mode_low: .*written half)
 	@$(call hazard_case,keep_closed,FAIL both_halves: .*kept half)
 	@$(call hazard_case,keep_late,FAIL step_reset: .*kept half)
+
+# Directed tests of the AXI4-Lite slave at a control reset, on the top's RTL of the build. The failing case
+# runs them on a copy of the slave whose handshakes and responses stay open until the synchronized reset.
+CONTROL_RESET := $(VERIFY)/control_reset
+CONTROL_RESET_SOURCES := $(CELL_MODELS) tests/models/asap7_icg_sdfh_model.v $(RTL_xbar_top) tb/$(MACRO).sv \
+  tb/control_reset_tb.sv
+
+# $(1) is the run folder, $(2) the sources
+control_reset_run = mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f && \
+	{ $(subst {top},control_reset_tb,$(subst {files},$(1)/files.f,$(SIMULATE_RTL))) > $(1)/simulation.log 2>&1; \
+	grep -E '^(FAIL|control reset:)' $(1)/simulation.log | head -20; tail -1 $(1)/simulation.log | grep -q '^BENCH PASS'; }
+
+.PHONY: control-reset control-reset-cases
+
+control-reset: $(CONTROL_RESET_SOURCES)
+	@if $(call control_reset_run,$(CONTROL_RESET),$(CONTROL_RESET_SOURCES)); then result=pass; else result=FAIL; fi; \
+	echo "control-reset: $$result (log $(CONTROL_RESET)/simulation.log)"; \
+	test $$result = pass
+
+control-reset-cases: $(CONTROL_RESET_SOURCES) tests/cases/axi_reset_open.py
+	@mkdir -p $(CASE_DIR)/control_reset_open
+	@$(PYTHON) tests/cases/axi_reset_open.py --source rtl/axi_lite_regs.sv \
+	  --out $(CASE_DIR)/control_reset_open/axi_lite_regs.sv
+	@$(call expect_failure,control_reset_open,FAIL ready_low: s_axi_awready is 1 at edge,\
+	  $(call control_reset_run,$(CASE_DIR)/control_reset_open/run,$(patsubst rtl/axi_lite_regs.sv,\
+	  $(CASE_DIR)/control_reset_open/axi_lite_regs.sv,$(CONTROL_RESET_SOURCES))))

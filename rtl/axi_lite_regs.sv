@@ -1,12 +1,15 @@
 // AXI4-Lite register slave of the exchange.
 // A write is taken when AWVALID and WVALID are both high, with AWREADY and WREADY raised together for one cycle.
 // A read is taken with ARREADY for one cycle, and each response is held until its ready. A write to LOAD_DATA3
-// hands the word to the schedule loader, holds off other writes and returns the loader's response.
+// hands the word to the schedule loader, holds off other writes and returns the loader's response. The readies
+// and response valids are low, and nothing is taken, from the moment the control reset's pin falls
+// (ports_rst_n) until the registers' own synchronous reset (rst_n) is released.
 module axi_lite_regs
   import xbar_pkg::*;
 (
   input  logic                       clk_ctrl,
   input  logic                       rst_n,
+  input  logic                       ports_rst_n,
 
   input  logic [11:0]                s_axi_awaddr,
   input  logic                       s_axi_awvalid,
@@ -62,9 +65,11 @@ module axi_lite_regs
   logic [9:0]  write_word;
   logic [9:0]  read_word;
   logic        write_ready;
+  logic        write_response;
   logic        write_fire;
   logic        write_mapped;
   logic        read_ready;
+  logic        read_response;
   logic        read_fire;
   logic        read_mapped;
   logic [31:0] read_value;
@@ -77,13 +82,13 @@ module axi_lite_regs
     if (!rst_n) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !load_busy;
+      write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && !write_response && !load_busy;
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign write_fire = write_ready && s_axi_awvalid && s_axi_wvalid;
+  assign s_axi_awready = write_ready && ports_rst_n;
+  assign s_axi_wready = write_ready && ports_rst_n;
+  assign write_fire = write_ready && ports_rst_n && s_axi_awvalid && s_axi_wvalid;
 
   assign write_mapped = write_word <= REG_LOAD_TARGET || (write_word >= REG_LOAD_DATA0 && write_word <= REG_LOAD_DATA3);
   assign load_start = write_fire && write_word == REG_LOAD_DATA3;
@@ -136,30 +141,32 @@ module axi_lite_regs
   // write response
   always_ff @(posedge clk_ctrl) begin
     if (!rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else if (write_fire && !load_start) begin
-      s_axi_bvalid <= 1'b1;
+      write_response <= 1'b1;
       s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (load_done) begin
-      s_axi_bvalid <= 1'b1;
+      write_response <= 1'b1;
       s_axi_bresp <= load_error ? RESP_SLVERR : RESP_OKAY;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end
   end
+
+  assign s_axi_bvalid = write_response && ports_rst_n;
 
   // read handshake
   always_ff @(posedge clk_ctrl) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= !read_ready && s_axi_arvalid && !s_axi_rvalid;
+      read_ready <= !read_ready && s_axi_arvalid && !read_response;
     end
   end
 
-  assign s_axi_arready = read_ready;
-  assign read_fire = read_ready && s_axi_arvalid;
+  assign s_axi_arready = read_ready && ports_rst_n;
+  assign read_fire = read_ready && ports_rst_n && s_axi_arvalid;
 
   // read data
   // running, step_rst_n and step_last_used are clk_step registers timed into this clock, so a read that meets
@@ -183,16 +190,18 @@ module axi_lite_regs
 
   always_ff @(posedge clk_ctrl) begin
     if (!rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESP_OKAY;
     end else if (read_fire) begin
-      s_axi_rvalid <= 1'b1;
+      read_response <= 1'b1;
       s_axi_rdata <= read_value;
       s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end
   end
+
+  assign s_axi_rvalid = read_response && ports_rst_n;
 
 endmodule

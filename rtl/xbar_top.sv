@@ -51,6 +51,7 @@ module xbar_top
 
   logic                                         step_rst_n;
   logic                                         ctrl_rst_n;
+  logic                                         ctrl_ports_rst_n;
 
   logic [STEP_BITS-1:0]                         step_last;
   logic                                         step_last_write;
@@ -97,6 +98,14 @@ module xbar_top
     .q   (ctrl_rst_n)
   );
 
+  // The register slave's handshakes must close as soon as rst_ctrl_n falls, before ctrl_rst_n has passed its two
+  // flops, so they take this copy, which asserts with the pin and releases on the same edge as ctrl_rst_n.
+  reset_sync u_rst_ctrl_ports (
+    .clk        (clk_ctrl),
+    .rst_n      (rst_ctrl_n),
+    .rst_sync_n (ctrl_ports_rst_n)
+  );
+
   // step sequencing
   step_sequencer u_step_sequencer (
     .clk_step        (clk_step),
@@ -121,6 +130,7 @@ module xbar_top
   axi_lite_regs u_axi_lite_regs (
     .clk_ctrl        (clk_ctrl),
     .rst_n           (ctrl_rst_n),
+    .ports_rst_n     (ctrl_ports_rst_n),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),

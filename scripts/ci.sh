@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: bench and function checks, the quadrant's flow through placement with its
 # equivalence and floorplan checks, and the early sign-off of every level, in release 1.0's grade,
-# in the 1.2 GHz grade and in the wide-macro derivative, with the derivative's hazard tests.
+# in the 1.2 GHz grade and in the wide-macro derivative, with the derivative's hazard tests and the AXI
+# slave's control reset tests.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,6 +58,11 @@ signoff_early() {
   return $status
 }
 
+# The AXI slave at a control reset, on release 1.0's RTL (the grade's too) and on the derivative's
+control_reset_tests() {
+  make control-reset control-reset-cases && make VARIANT=wide control-reset
+}
+
 # Lock of each configuration of the 1.2 GHz grade (_1200) or of the derivative (_wide)
 locks() {
   local suffix=$1 level status=0
@@ -109,6 +115,7 @@ start_step function signoff_only xbar_top lock,design,bench,mutants,coverage
 start_step grade-locks locks _1200
 start_step wide-locks locks _wide
 start_step wide-hazards make wide-hazards wide-hazards-cases
+start_step control-reset control_reset_tests
 
 # The partitions of the 1.2 GHz grade and of the wide-macro derivative are placed beside the release's
 # steps, and each early sign-off starts as soon as its level is placed: the early sign-offs of the
@@ -158,6 +165,7 @@ finish_step function "sign-off lock, design, bench, mutants and coverage (xbar_t
 finish_step grade-locks "sign-off lock of the 1.2 GHz grade"
 finish_step wide-locks "sign-off lock of the wide-macro derivative"
 finish_step wide-hazards "schedule write hazards and their cases (wide-macro derivative)"
+finish_step control-reset "AXI slave at a control reset and its case (release and derivative RTL)"
 for level in xbar_quadrant xbar_global xbar_top; do
   finish_step "early-$level" "early sign-off ($level)"
 done

@@ -30,7 +30,7 @@ def main():
     parser.add_argument("--netlist", help="placed netlist; without it the RTL is simulated")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
                         help="a hardened block of the netlist and its own placed netlist")
-    parser.add_argument("--models", nargs="*", default=[], help="cell models, for a netlist")
+    parser.add_argument("--models", nargs="*", default=[], help="cell models, for a netlist or kit cells in the RTL")
     parser.add_argument("--design", help="design description whose files make the RTL (default the level's own)")
     parser.add_argument("--macro-model", default="tb/fakeram_256x128.sv", help="model of the schedule macro")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
@@ -67,7 +67,8 @@ def main():
             print(f"four-state: no such RTL file to replace: {' '.join(sorted(unused))}")
             return 1
         sources = [os.path.join(ROOT, path) for path in sources]
-        sources += [os.path.join(ROOT, CELL_MODEL), os.path.join(ROOT, args.macro_model)]
+        # The RTL instantiates kit cells too (clock gates, the reset synchronizer's flops)
+        sources += args.models + [os.path.join(ROOT, CELL_MODEL), os.path.join(ROOT, args.macro_model)]
         what = "RTL" + (f" with {', '.join(replacements.values())}" if replacements else "")
 
     files = os.path.abspath(os.path.join(args.out, "files.f"))

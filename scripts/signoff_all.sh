@@ -108,7 +108,7 @@ if [ -z "$one_revision" ]; then
   step "B0 scan_en in the shift mode at every level" env REVISION=B0 make -j3 scan-enable
 fi
 step "the scan_en report fails on its broken cases" grade_make scan-enable-cases
-step "scan shift and four-state runs" grade_make verify
+step "scan shift, four-state and control reset runs" grade_make verify
 step "floorplan checks and their cases" grade_make check-floorplan check-floorplan-cases check-top-floorplan-cases
 step "SLVT share" grade_make count-vt count-vt-case
 if [ -n "$one_revision" ]; then

@@ -108,6 +108,12 @@ lib = { slow = "build/g1200/xbar_global/views/xbar_global_slow.lib", typical = "
 model = ["rtl/xbar_global.sv"]
 report = "build/g1200/signoff/xbar_global_1200/report.json"
 
+# Directed tests of the AXI4-Lite slave at a control reset, which the locked bench does not make
+[[extra_bench]]
+top = "control_reset_tb"
+files = ["tb/fakeram_256x128.sv", "tb/control_reset_tb.sv"]
+plusargs = ["+test=control_reset"]
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -117,7 +123,7 @@ reason = "asynchronous step reset pin, whose assertion and release sync_cell pas
 [[crossing]]
 scheme = "reset"
 from = ["rst_ctrl_n"]
-reason = "asynchronous control reset pin, whose assertion and release sync_cell passes through two clk_ctrl flops"
+reason = "asynchronous control reset pin, whose assertion and release sync_cell passes through two clk_ctrl flops; reset_sync, which gates the AXI handshakes, asserts with it and releases it through two clk_ctrl flops"
 
 # Scan
 [[inserted]]

@@ -85,6 +85,12 @@ gds = "build/wide/xbar_global/views/xbar_global.gds"
 lib = { slow = "build/wide/xbar_global/views/xbar_global_slow.lib", typical = "build/wide/xbar_global/views/xbar_global_typical.lib", fast = "build/wide/xbar_global/views/xbar_global_fast.lib" }
 model = ["rtl/wide/xbar_global.sv"]
 
+# Directed tests of the AXI4-Lite slave at a control reset, which the locked bench does not make
+[[extra_bench]]
+top = "control_reset_tb"
+files = ["tb/fakeram7_256x256.sv", "tb/control_reset_tb.sv"]
+plusargs = ["+test=control_reset"]
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -94,7 +100,7 @@ reason = "asynchronous step reset pin, whose assertion and release sync_cell pas
 [[crossing]]
 scheme = "reset"
 from = ["rst_ctrl_n"]
-reason = "asynchronous control reset pin, whose assertion and release sync_cell passes through two clk_ctrl flops"
+reason = "asynchronous control reset pin, whose assertion and release sync_cell passes through two clk_ctrl flops; reset_sync, which gates the AXI handshakes, asserts with it and releases it through two clk_ctrl flops"
 
 # Scan
 [[inserted]]

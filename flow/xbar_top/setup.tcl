@@ -70,7 +70,7 @@ set trace_stages {u_trace_pipe.trace_mid* trace_in u_trace_pipe.trace_out* trace
 set scan_chains {clk_step {50 51 52 53 54 55 56} clk_ctrl {57}}
 set scan_max_length 300
 set scan_edge top
-set sync_flops {u_rst_step_sync.* u_rst_ctrl_sync.*}
+set sync_flops {u_rst_step_sync.* u_rst_ctrl_sync.* u_rst_ctrl_ports.*}
 
 # Placement
 # The partitions' setting. The top's cells, taps and port buffers fill about a fifth of the rows in

@@ -89,7 +89,8 @@ set_output_delay {*}$control_reference -max $scan_budget [get_ports {scan_out[57
 set_max_delay $grade_step_period -ignore_clock_latency -from [get_ports rst_step_n]
 # An asynchronous pin has no hold relation to clk_step.
 set_false_path -hold -from [get_ports rst_step_n]
-# rst_ctrl_n likewise feeds only its own synchronizer, bounded to one clk_ctrl period.
+# rst_ctrl_n feeds its own synchronizer and the set and reset pins of the AXI ports' reset synchronizer, through
+# which it closes the handshakes at once. Each path from it is bounded to one clk_ctrl period.
 set_max_delay $grade_control_period -ignore_clock_latency -from [get_ports rst_ctrl_n]
 # An asynchronous pin has no hold relation to clk_ctrl.
 set_false_path -hold -from [get_ports rst_ctrl_n]
