@@ -32,8 +32,8 @@ set_input_delay {*}$step_reference -max 400 [get_ports {step_run step_restart}]
 set_output_delay {*}$step_reference -min 0 [get_ports step_index*]
 set_output_delay {*}$step_reference -max 400 [get_ports step_index*]
 
-# load_mode is static and changes only while the exchange is halted. Run and load hold it by case analysis,
-# while shift and the flow leave it free and time it like step_run, which covers both of its values.
+# load_mode is timed like step_run wherever it is free: in the run mode, the shift mode and the flow. The
+# load mode holds it high by case analysis.
 set_input_delay {*}$step_reference -min 0 [get_ports load_mode]
 set_input_delay {*}$step_reference -max 400 [get_ports load_mode]
 
