@@ -23,6 +23,7 @@ read_liberty $lib_dir/$macro.lib
 # Cells kept out
 # Every flop must have a scan twin with the same clock edge, because the layout swaps each one for
 # SDFH. DFFHQx4 (Q output) and the set/reset flop have none; the scan flops themselves come later.
+# The AXI ports' reset synchronizer instantiates the set/reset flop in its RTL, and stays off the chains.
 # SLVT flops and clock gates would leak on every register, so they stay LVT.
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* \
