@@ -103,7 +103,8 @@ exists. The rows of the wide-macro derivative also say which of their checks hav
      - A step reset arrives just after the last ``LOAD_DATA3`` write has responded OKAY, while the four beats
        are still on the load bus, so the word is lost after a good response.
      - minor
-     - The response follows the macro write, with SLVERR if a step reset came in between.
+     - The OKAY response follows the macro write. A step reset that asserts while the write is pending ends it
+       with SLVERR during the reset.
      - ``+test=reset_step``, step reset right after a completed schedule write and while one is pending
    * - R13
      - At real ASAP7 areas the first outlines came to 48% utilization, and 128 trace pins at two-track spacing

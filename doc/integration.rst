@@ -57,7 +57,8 @@ Both are static in the functional modes: ``scan_en`` is held low outside scan te
 only while the exchange is halted, as the interface specification describes. In scan tests ``scan_en`` may
 change between shift and capture at the 10 ns shift clock, with the port budget of the interface
 specification; the block's shift mode times it so, and the timing views carry its setup and hold arcs. The trace bus passes through the
-block with a latency of exactly 2 ``clk_step`` cycles in every mode and through both resets.
+block with a latency of exactly 2 ``clk_step`` cycles in the run and load modes and through both resets. In the
+shift mode its two stages are on the top's chains 50 to 56.
 
 Port budgets
 ============
@@ -93,8 +94,9 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins are the M7 straps that run over
 the whole block, and the chip's M8 grid connects to them along their length. The static IR drop inside the
-block is under 1% of the supply with a source on every M7 strap, and the chip's grid has the other 1% of the
-2% budget. The block routes on M1 to M7, so the chip routes over it on M8 and above only.
+block, with a source on every M7 strap, is the top's drop and a partition's together, at most 2% of the supply
+by the specification's 1% a level. It is 0.61% + 0.93% = 1.54% in release 1.0, 0.73% + 0.60% = 1.33% in the
+1.2 GHz grade and 0.55% + 0.63% = 1.18% in the derivative. The drop of the chip's own grid adds to it. The block routes on M1 to M7, so the chip routes over it on M8 and above only.
 
 Revisions
 =========
@@ -171,9 +173,9 @@ block and the timing the chip must give it.
      - ``run.sdc``, ``load.sdc``, ``shift.sdc`` (B0 adds ``b0/limits.sdc``)
      - ``g1200/run.sdc``, ``g1200/load.sdc``, ``g1200/shift.sdc``, which read ``clocks.sdc`` and
        ``drivers.sdc`` from the folder above them
-   * - Static IR drop inside the block
-     - under 1% with a source on every M7 strap
-     - the same, at the grade's power
+   * - Static IR drop inside the block, the top's and a partition's together
+     - 1.54%, at most 2%, with a source on every M7 strap
+     - 1.33%, at the grade's power
 
 The two grades are two separate layouts: a chip takes the GDS, abstract, models and netlist of the grade that
 it builds, never a mix. The insertion delay of the 1.2 GHz grade's models differs from release 1.0's, so the

@@ -90,7 +90,7 @@ Top ports
      - 256
      - ``clk_step``
      - 550
-     - ``trace_in`` delayed exactly 2 ``clk_step`` cycles, never frozen or reset
+     - ``trace_in`` delayed exactly 2 ``clk_step`` cycles outside the shift mode, never frozen or reset
    * - ``step_run``
      - in
      - 1
@@ -586,8 +586,8 @@ A write to ``LOAD_DATA3`` updates that register as any RW write does, and then, 
 the word {``LOAD_DATA3``, ``LOAD_DATA2``, ``LOAD_DATA1``, ``LOAD_DATA0``} into the macro that ``LOAD_TARGET``
 names, at its step, as soon as the exchange is halted. The write responds SLVERR at once, and no macro is
 written, if ``load_mode`` is 0, if the partition is above 4 or the macro above 5, or if the step reset is
-asserted. Otherwise the write is pending until the word is in the macro, and then responds OKAY, or SLVERR if
-the step reset was asserted at any time in between. While a schedule write is pending, STATUS bit 3 is 1, no
+asserted. Otherwise the write is pending until the word is in the macro and then responds OKAY. A step reset that
+asserts while it is pending ends it with SLVERR during the reset. While a schedule write is pending, STATUS bit 3 is 1, no
 other write is accepted, and reads proceed.
 
 In the wide-macro derivative logical macros 2p and 2p+1 are the low and high halves of physical macro p, and a
@@ -619,11 +619,14 @@ Requests that meet
      - The value is in use either at once or from the next wrap. The order is free.
    * - ``STEP_LAST`` written or read during a step reset
      - The register keeps the written value. The value in use is 255 during the step reset, so a read returns
-       255, and when the reset ends the register's value is in use again.
+       255, and when the reset ends the register's value is in use again. If a control reset overlaps the step
+       reset, counting the step reset until cycle r+3 of its release (Halting and restart), the value in use
+       from the end of the step reset is the register's earlier value or 255.
    * - Control reset
      - The register returns to 255 and a write not yet adopted is dropped. A running exchange keeps its period
        end in use, and a read after the reset returns it. As soon as the exchange is halted and the control reset
-       has ended, the register's value (255 unless rewritten) is in use. Software that wants to keep the period
+       has ended, the register's value (255 unless rewritten) is in use. Until then the value in use is kept,
+       also while halted. Software that wants to keep the period
        therefore writes it again after a control reset.
    * - ``step_restart`` while running (``step_run`` high in any of the last six cycles)
      - Ignored. This includes ``step_run`` and ``step_restart`` high in the same cycle.
@@ -648,7 +651,7 @@ Requests that meet
    * - Schedule write accepted while the step reset is asserted
      - SLVERR at once. No macro is written.
    * - Step reset asserted while a schedule write is pending
-     - SLVERR. The addressed word holds either its old or its new contents. In the wide-macro derivative this is
+     - SLVERR, given during the step reset. The addressed word holds either its old or its new contents. In the wide-macro derivative this is
        the word of the written logical macro, and the other half of the physical word always holds its old
        contents, never zeros or bits of the written half.
    * - Control reset asserted while a schedule write is pending

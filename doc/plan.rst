@@ -292,7 +292,8 @@ that a period is never cut short or run past its end by a write in mid-period.
 
 * While the exchange runs, a write takes effect at the next wrap. The current period ends at the old value, and
   the new period uses the new one.
-* While the exchange is halted, the value in use follows the register at once.
+* While the exchange is halted, the value in use follows the register at once, except during a control reset,
+  which keeps the value in use until the reset has ended.
 * A read of ``STEP_LAST`` returns the value in use, not the value last written.
 * If the counter is already above the value in use when stepping resumes, its current step is the last of the
   period, because the wrap compares greater-or-equal.
@@ -422,8 +423,9 @@ halted and sends the word as four beats in four consecutive cycles (``load_data`
 32b+31..32b for beat b) through stage A and the addressed partition's stage B. In the partition, beats 0 to 2
 go to a 96-bit staging register, and the registered beat 3 writes {beat 3, staging} into macro
 ``load_macro`` at word ``load_step`` in the same cycle. The step side then waits the fixed number of cycles
-until that write has happened and raises a done level. The register side drops the request and answers OKAY,
-or SLVERR if the step reset was asserted at any time since the write was accepted. Request and done form a
+until that write has happened and raises a done level. The register side drops the request and answers OKAY. A
+step reset that asserts while the write is pending ends it with SLVERR during the reset, as soon as the register
+side sees the synchronized step reset, whether or not the word has reached the macro. Request and done form a
 four-phase handshake between the synchronous clocks. The step side abandons a sequence whose beats are not all
 sent when the control reset asserts or the request drops.
 
