@@ -196,6 +196,30 @@ exists. The rows of the wide-macro derivative also say which of their checks hav
        their branch ahead of the registers emptied those leaves. That step now removes every tree buffer that
        it leaves driving nothing.
      - the clock tree stage's log (buffers removed) and a count of undriven tree buffers in the final netlists
+   * - R23
+     - A master presents a write to ``LOAD_DATA0`` and a read of ``LOAD_DATA1`` with ``s_axi_bready`` and
+       ``s_axi_rready`` low, and ``rst_ctrl_n`` falls in the same cycle. The slave, reset only through the
+       two-flop synchronizer, raises its readies at the first edge that samples the pin low, takes both at the
+       second, and drops ``s_axi_bvalid`` and ``s_axi_rvalid`` at the third with the readies still low. The
+       master waits for ever, and one with ``s_axi_bready`` high gets OKAY for a write that the reset erases.
+     - serious
+     - A second copy of the control reset (``reset_sync``), asserted by the pin and released on the same edge
+       as the synchronized reset, holds the three readies and the two response valids low and stops the slave
+       from taking a transfer while the pin is low. Release 1.0 (A0 and B0), the 1.2 GHz grade and the
+       derivative all carry it.
+     - ``make control-reset`` (tb/control_reset_tb.sv, also an extra bench of every top sign-off), which
+       fails on the slave before the fix and on its open case (``control-reset-cases``), and the locked
+       testbench's ``+test=reset_ctrl``
+   * - R24
+     - ``load_mode`` rises while the exchange runs. Its outcome ("``step_run`` is ignored from that cycle")
+       rests on the path from the pin into the sequencer's run register, but sign-off's run and load modes
+       held ``load_mode`` by case analysis and its shift mode times it at 10 ns, so no sign-off run timed it
+       at 1.0 GHz.
+     - minor
+     - The top's run mode leaves ``load_mode`` free with its 400 ps budget, as the layout constraints do, in
+       release 1.0 (A0 and B0) and the derivative. The 1.2 GHz grade keeps its constraints, and the path stays
+       listed as open there.
+     - the top's sign-off and flat timing of the run mode in release 1.0 (A0 and B0) and the derivative
 
 The 1.2 GHz grade
 -----------------

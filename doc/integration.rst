@@ -52,7 +52,9 @@ Resets and modes
 ================
 
 ``rst_step_n`` and ``rst_ctrl_n`` are asynchronous inputs that the block synchronizes to its own clocks. They
-must stay low for at least 8 ``clk_step`` cycles and 4 ``clk_ctrl`` cycles. ``load_mode`` selects the load mode and ``scan_en`` the shift mode.
+must stay low for at least 8 ``clk_step`` cycles and 4 ``clk_ctrl`` cycles. From the moment ``rst_ctrl_n``
+falls until its synchronized release, the AXI4-Lite slave raises no ready and no response valid and takes no
+transfer. ``load_mode`` selects the load mode and ``scan_en`` the shift mode.
 Both are static in the functional modes: ``scan_en`` is held low outside scan tests, and ``load_mode`` changes
 only while the exchange is halted, as the interface specification describes. In scan tests ``scan_en`` may
 change between shift and capture at the 10 ns shift clock, with the port budget of the interface

@@ -236,8 +236,9 @@ Top ports
      - 300
      - chain outputs, bit 57 on ``clk_ctrl``
 
-The AXI4-Lite budgets are of the 2000 ps ``clk_ctrl`` period. ``load_mode`` is held constant by case analysis
-in the run and load modes, and elsewhere it is timed like the other step control inputs. The scan budgets hold
+The AXI4-Lite budgets are of the 2000 ps ``clk_ctrl`` period. ``load_mode`` is timed like the other step control inputs
+in the run and shift modes, and held high by case analysis in the load mode (the 1.2 GHz grade's run mode still
+holds it low). The scan budgets hold
 in every mode. ``scan_en`` is held low in the run and load modes and is timed with its budget in the shift
 mode, at the 10 ns shift clock. Scan bits 10q+9..10q belong to ``u_quadrant0`` to ``u_quadrant3`` (q = 0 to 3), bits 49..40 to
 ``u_global``, and bits 57..50 to the top's own chains (50 to 56 on ``clk_step``, 57 on ``clk_ctrl``).
@@ -439,11 +440,12 @@ working. The destination ports are 0 at the latest after the fifth ``clk_step`` 
 edge sampling ``rst_step_n`` low, and they stay 0 until the end of the second step-cycle after the reset.
 STATUS bit 2 is 1 while the synchronized step reset is asserted.
 
-A control reset returns the registers to their reset values, holds ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low and ``s_axi_bvalid`` and ``s_axi_rvalid`` low, and loses any AXI transfer in progress.
-If r is the ``clk_ctrl`` cycle at whose end ``rst_ctrl_n`` is first sampled high, the ready signals can rise
-from cycle r+3, or r+4 if the first synchronizer flop resolves late. A request presented earlier waits and is
-accepted then. The exchange keeps stepping with the period end in use.
+A control reset returns the registers to their reset values and loses any AXI transfer in progress. From the
+moment ``rst_ctrl_n`` falls, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low and no transfer is taken, so a response that was held for its ready is dropped. If r is
+the ``clk_ctrl`` cycle at whose end ``rst_ctrl_n`` is first sampled high, the ready signals can rise from cycle
+r+3, or r+4 if the first synchronizer flop resolves late. A request presented earlier waits and is accepted
+then. The exchange keeps stepping with the period end in use.
 
 ``trace_out`` is affected by neither reset. It holds unknown values for the first two cycles after power-up.
 
@@ -666,7 +668,8 @@ Requests that meet
    * - AXI access during a step reset
      - Served as usual, apart from the schedule write above. STATUS bit 2 reads 1.
    * - AXI access during a control reset
-     - Not accepted until the reset has ended.
+     - Not accepted, and no response given, from the moment ``rst_ctrl_n`` falls until the reset has ended. A
+       response held for its ready when the pin falls is dropped.
    * - Load beat and macro read in the same cycle at a partition
      - Only when ``load_mode`` was lowered while a schedule write was pending (above), because the loader writes
        only while the exchange is halted and load mode otherwise holds it halted.

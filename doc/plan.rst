@@ -324,10 +324,12 @@ Modes
      - scan chains at 100 MHz on both clocks, and the change of ``scan_en`` between shift (1) and capture (0);
        macros never written while ``scan_en`` is high
 
-``load_mode`` is a static input from the configuration controller of the chip. It is changed only while the
-exchange is halted and no schedule write is pending. The same three names are the constraint modes of every
-level. The run and load modes set ``load_mode`` and ``scan_en`` by case analysis. The shift mode leaves
-``scan_en`` free with its port budget, so that its buffer tree into every scan flop, clock gate test enable and
+``load_mode`` is a static input from the configuration controller of the chip. It is meant to change only while
+the exchange is halted and no schedule write is pending, but a rise while the exchange runs has an outcome to
+the cycle, so the top's run mode leaves ``load_mode`` free and times it at ``clk_step`` with its budget. The
+1.2 GHz grade's run mode still holds it low. The same three names are the constraint modes of every level. The
+load mode sets ``load_mode`` high, and the run and load modes set ``scan_en`` low, by case analysis. The shift
+mode leaves ``scan_en`` free with its port budget, so that its buffer tree into every scan flop, clock gate test enable and
 macro write gate is timed at the shift clock, from shift to capture and back, and its transition is judged.
 The partitions have no ``load_mode`` port, so their run and load modes carry the same constraints.
 
@@ -378,7 +380,10 @@ Resets
 
 Each clock has its own asynchronous, active-low reset pin (``rst_step_n``, ``rst_ctrl_n``), synchronized in the
 top by a two-flop ``sync_cell`` in its own domain, for assertion and release alike. After that every
-flip-flop is reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronized step
+flip-flop is reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The AXI4-Lite
+handshakes must close as soon as ``rst_ctrl_n`` falls, so they also take a second copy of the control reset,
+``reset_sync``: two of the kit's flops with asynchronous set and reset, asserted by the pin and released on the
+same ``clk_ctrl`` edge as the ``sync_cell`` output. Its flops, like the synchronizers', are off the scan chains. The synchronized step
 reset passes one more stage in the top to the partitions' ``rst_step_n`` ports and is registered once more in
 each partition (``rst_q``). Every step-domain clock gate is also open while its local reset is asserted, so the
 reset reaches the gated registers. The macros then read word 0 with ``ce_in`` high and ``we_in`` low.
@@ -390,8 +395,10 @@ side of the loader. The macro contents and the AXI registers are kept, and
 AXI stays live. A schedule write accepted while the step reset is asserted, or pending when it asserts,
 completes with SLVERR. ``step_run`` and ``step_restart`` are ignored until the synchronized reset has ended.
 
-A control reset alone returns the AXI registers to their reset values and holds ``awready``, ``wready`` and
-``arready`` low and ``bvalid`` and ``rvalid`` low, so an AXI transfer in progress is lost. The exchange keeps
+A control reset alone returns the AXI registers to their reset values. From the moment ``rst_ctrl_n`` falls
+until the synchronized reset is released, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are
+low and the slave takes no transfer, so an AXI transfer in progress is lost, a response not yet taken is
+dropped, and a request presented in the reset waits until the release. The exchange keeps
 stepping with the ``STEP_LAST`` copy in use. A schedule write whose beats have not all reached the partition is
 dropped.
 
@@ -407,8 +414,9 @@ through that edge, so for at least 6 cycles, the reset pipeline depth plus one c
 which leaves two cycles of margin. An 8-cycle reset also lasts four ``clk_ctrl`` cycles, so the register side
 samples the step reset at least three times and answers a pending schedule write with SLVERR.
 
-The shortest control reset is 4 ``clk_ctrl`` cycles. The synchronizer output is low after edge 1 or 2 and the
-registers clear at edge 2 or 3, so the pin has to stay low through edge 3, which takes 4 cycles. The step side of the loader then sees
+The shortest control reset is 4 ``clk_ctrl`` cycles. The AXI handshakes close as the pin falls. The
+synchronizer output is low after edge 1 or 2 and the registers clear at edge 2 or 3, so the pin has to stay low
+through edge 3, which takes 4 cycles. The step side of the loader then sees
 the control reset at six ``clk_step`` edges at least, enough to abort a schedule write.
 
 Load path
@@ -722,8 +730,8 @@ choice because its ports are step-synchronous.
      - 300 / 300
      - ``clk_step``, bit 57 on ``clk_ctrl``
 
-The external driver is ``BUFx2_ASAP7_75t_L`` and the external load is 4 fF on every port. ``load_mode`` is
-static and held by case analysis in the run and load modes, so its budget only matters where it is left free.
+The external driver is ``BUFx2_ASAP7_75t_L`` and the external load is 4 fF on every port. ``load_mode`` keeps
+its budget in the run and shift modes and is held high by case analysis in the load mode.
 ``scan_en`` is held low in the run and load modes and keeps its budget in the shift mode, where it is free.
 The scan ports get a short budget of 300 ps, which leaves the top time for the long wires from the north edge
 of the middle column to the partitions.
