@@ -117,7 +117,8 @@ four-state-cases: $(call database,xbar_quadrant,place) $(SIMULATION_MODELS) $(RT
 # left open.
 HAZARDS := build/wide/verify/hazards
 WIDE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/xbar_top_wide.json'))['files']))")
-HAZARD_SOURCES := tests/models/asap7_icg_sdfh_model.v $(WIDE_RTL) tb/fakeram7_256x256.sv tb/wide/wide_hazards_tb.sv
+HAZARD_SOURCES := $(CELL_MODELS) tests/models/asap7_icg_sdfh_model.v $(WIDE_RTL) tb/fakeram7_256x256.sv \
+  tb/wide/wide_hazards_tb.sv
 HAZARD_STORE := rtl/wide/schedule_store_wide.sv
 
 # $(1) is the run folder, $(2) the sources
