@@ -1,11 +1,13 @@
-// Directed tests of the AXI4-Lite slave at a control reset
+// Directed tests of the AXI4-Lite slave at a control reset, and of its acceptance of a write
 module control_reset_tb;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STEP_LAST = 12'h00C;
   localparam logic [11:0] ADDR_LOAD_TARGET = 12'h010;
   localparam logic [11:0] ADDR_LOAD_DATA0 = 12'h020;
   localparam logic [11:0] ADDR_LOAD_DATA1 = 12'h024;
   localparam logic [11:0] ADDR_LOAD_DATA2 = 12'h028;
+  localparam logic [11:0] ADDR_LOAD_DATA3 = 12'h02C;
   localparam logic [31:0] ID_VALUE = 32'h5842_0100;
   localparam logic [1:0] OKAY = 2'b00;
 
@@ -20,12 +22,24 @@ module control_reset_tb;
   localparam int LAST_TAKEN = 4;
   localparam int AXI_TIMEOUT = 40;
 
+  // Schedule writes cut by a control reset: the pin falls 0 to ABORT_DELAYS-1 clk_step cycles after the
+  // write is taken. The exchange runs until load mode is raised half a cycle ahead of the edge that takes the
+  // write, so the step side of the loader waits about six cycles for the halt and the synchronized reset can
+  // meet any of its beats.
+  localparam int ABORT_DELAYS = 12;
+  localparam int SOURCE_BITS = 6;
+  localparam int WORD_DESTS = 16;
+
   logic clk_step = 0;
   logic clk_ctrl = 0;
   logic rst_step_n = 0;
   logic rst_ctrl_n = 0;
 
+  logic [CLUSTER_PORT_BITS-1:0] cluster_src = '0;
   logic [CLUSTER_PORT_BITS-1:0] cluster_dst;
+  logic step_run = 0;
+  logic step_restart = 0;
+  logic load_mode = 0;
   logic [TILE_WIDTH-1:0] tile_dst;
   logic [TRACE_WIDTH-1:0] trace_out;
   logic [7:0] step_index;
@@ -55,15 +69,15 @@ module control_reset_tb;
     .clk_ctrl      (clk_ctrl),
     .rst_step_n    (rst_step_n),
     .rst_ctrl_n    (rst_ctrl_n),
-    .cluster_src   ('0),
+    .cluster_src   (cluster_src),
     .cluster_dst   (cluster_dst),
     .tile_src      ('0),
     .tile_dst      (tile_dst),
     .trace_in      ('0),
     .trace_out     (trace_out),
-    .step_run      (1'b0),
-    .step_restart  (1'b0),
-    .load_mode     (1'b0),
+    .step_run      (step_run),
+    .step_restart  (step_restart),
+    .load_mode     (load_mode),
     .step_index    (step_index),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
@@ -343,6 +357,124 @@ module control_reset_tb;
     repeat (2) after_edge();
   endtask
 
+  // Write whose AWVALID or WVALID is withdrawn in the cycle its readies are high: it must not be taken
+  task automatic withdrawn_write(logic [11:0] address, logic [31:0] data, bit keep_address);
+    int cycles = 0;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+    do begin
+      before_edge();
+      cycles++;
+    end while (!s_axi_awready && cycles < AXI_TIMEOUT);
+    if (cycles >= AXI_TIMEOUT) fail("no ready for the withdrawn write");
+    s_axi_awvalid = keep_address;
+    s_axi_wvalid = !keep_address;
+    repeat (4) begin
+      after_edge();
+      before_edge();
+      if (s_axi_bvalid !== 1'b0) fail($sformatf("a write with %s withdrawn was answered", keep_address ? "WVALID" : "AWVALID"));
+    end
+    after_edge();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    repeat (2) after_edge();
+  endtask
+
+  // Schedule words of macro 0 of u_quadrant0, step 0: select byte b picks a local source for destination b
+  function automatic logic [127:0] schedule_word(int seed);
+    logic [127:0] word = '0;
+    for (int b = 0; b < WORD_DESTS; b++) word[8*b +: 8] = 8'((37 * b + 5 * seed + 11) % 64);
+    return word;
+  endfunction
+
+  task automatic step_cycles(int count);
+    repeat (count) @(posedge clk_step);
+    #(period_ns / 10.0 * 1.0ns);
+  endtask
+
+  task automatic write_schedule_registers(logic [127:0] word, bit with_last);
+    write_register(ADDR_LOAD_TARGET, 32'h0000_0000);
+    write_register(ADDR_LOAD_DATA0, word[31:0]);
+    write_register(ADDR_LOAD_DATA1, word[63:32]);
+    write_register(ADDR_LOAD_DATA2, word[95:64]);
+    if (with_last) write_register(ADDR_LOAD_DATA3, word[127:96]);
+  endtask
+
+  // Run word 0 alone and read back the source that each of its destinations takes: cluster_src carries bit k
+  // of each local source's own number, so SOURCE_BITS patterns spell out the selected source at cluster_dst.
+  task automatic check_schedule(logic [127:0] word);
+    logic [7:0] seen [WORD_DESTS];
+    foreach (seen[b]) seen[b] = '0;
+    write_register(ADDR_STEP_LAST, 32'h0000_0000);
+    load_mode = 0;
+    step_cycles(8);
+    step_restart = 1;
+    step_cycles(1);
+    step_restart = 0;
+    step_run = 1;
+    for (int k = 0; k < SOURCE_BITS; k++) begin
+      for (int source = 0; source < 64; source++) cluster_src[source] = 1'((source >> k) & 1);
+      step_cycles(12);
+      for (int b = 0; b < WORD_DESTS; b++) begin
+        if (cluster_dst[b] === 1'b1) seen[b][k] = 1'b1;
+        else if (cluster_dst[b] !== 1'b0) fail($sformatf("cluster_dst[%0d] is %b", b, cluster_dst[b]));
+      end
+    end
+    for (int b = 0; b < WORD_DESTS; b++) begin
+      if (seen[b] !== word[8*b +: 8]) fail($sformatf("destination %0d takes source %0d, scheduled %0d", b, seen[b], word[8*b +: 8]));
+    end
+    step_run = 0;
+    cluster_src = '0;
+    step_cycles(8);
+  endtask
+
+  // A schedule write cut by a control reset, then a whole one to the same word, which must be the word in use
+  task automatic aborted_schedule_write(int delay);
+    int cycles = 0;
+    logic [127:0] cut = ~schedule_word(delay + 40) & {16{8'h3F}};
+    logic [127:0] whole = schedule_word(delay);
+
+    // Running, with the cut word in the registers
+    load_mode = 0;
+    step_cycles(8);
+    step_restart = 1;
+    step_cycles(1);
+    step_restart = 0;
+    step_run = 1;
+    write_schedule_registers(cut, 0);
+    after_edge();
+    s_axi_awaddr = ADDR_LOAD_DATA3;
+    s_axi_wdata = cut[127:96];
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+    do begin
+      before_edge();
+      cycles++;
+    end while (!(s_axi_awready && s_axi_wready) && cycles < AXI_TIMEOUT);
+    if (cycles >= AXI_TIMEOUT) fail("the cut schedule write was not taken");
+    load_mode = 1;
+    step_run = 0;
+    after_edge();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    if (delay > 0) step_cycles(delay);
+    rst_ctrl_n = 0;
+    repeat (RESET_CYCLES) after_edge();
+    rst_ctrl_n = 1;
+    repeat (6) after_edge();
+    s_axi_bready = 0;
+
+    write_schedule_registers(whole, 1);
+    check_schedule(whole);
+  endtask
+
   initial begin
     repeat (4) after_edge();
     rst_step_n = 1;
@@ -374,6 +506,19 @@ module control_reset_tb;
     write_register(ADDR_LOAD_TARGET, 32'h0000_2105);
     expect_register(ADDR_LOAD_TARGET, 32'h0000_2105);
 
+    // A write is taken only with both valids high
+    test = "withdrawn";
+    write_register(ADDR_LOAD_DATA2, 32'h0000_0000);
+    withdrawn_write(ADDR_LOAD_DATA2, 32'h5555_AAAA, 0);
+    withdrawn_write(ADDR_LOAD_DATA2, 32'h3333_CCCC, 1);
+    expect_register(ADDR_LOAD_DATA2, 32'h0000_0000);
+
+    // Schedule writes cut by a control reset at each delay, each followed by a whole write
+    for (int delay = 0; delay < ABORT_DELAYS; delay++) begin
+      test = $sformatf("schedule_cut_%0d", delay);
+      aborted_schedule_write(delay);
+    end
+
     if (closed_checks == 0) fail("no check ran inside a reset");
     if (errors == 0) begin
       $display("control reset: %0d checks inside resets", closed_checks);
@@ -387,7 +532,7 @@ module control_reset_tb;
 
   // Watchdog
   initial begin
-    #(20us);
+    #(100us);
     $display("FAIL %s: watchdog", test);
     $display("BENCH FAIL");
     $finish;
