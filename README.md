@@ -18,6 +18,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
+Release 1.3 repairs the control reset at the AXI4-Lite ports in every build: release 1.0 (A0 and B0), the
+1.2 GHz grade and the wide-macro derivative. The slave now holds its readies and response valids low and
+takes no transfer from the moment `rst_ctrl_n` falls, through a second, asynchronously asserted copy of the
+control reset (`rtl/reset_sync.sv`), where before it went on working for two `clk_ctrl` edges. The top's run
+mode now also times `load_mode` at `clk_step` with its budget in release 1.0 and the derivative. Only the
+top changes: its RTL, its run mode and its layout, which every build lays out again. The partitions'
+layouts and views are those of the earlier releases. The repair is covered by the directed tests of
+`tb/control_reset_tb.sv` (`make control-reset`), which fail on the earlier slave.
+
 Release 1.2 adds the wide-macro derivative: the same function, ports, register map, programming sequence,
 latencies, outlines, pin sides and positions, layers and clocks as release 1.0, with each partition's schedule
 in three `fakeram7_256x256` macros. It is built with `VARIANT=wide` into `build/wide/` from its own RTL files
@@ -87,9 +96,10 @@ nothing, removed in the flow; and review rows R11 and R14 covered by the runs, w
 
 ## RTL freeze
 
-The RTL is frozen at commit 5a67d82, its last change, on which every level has been taken to GDS and
-through its sign-off runs. From here an RTL change needs a reason from a report, a review or a failing
-test, and coverage (90% of lines and branches) is part of the landing checks.
+The RTL was frozen at commit 5a67d82, on which every level was taken to GDS and through its sign-off runs.
+Its one change since is release 1.3's control reset repair of the top (c798061), made for a failing test.
+An RTL change needs a reason from a report, a review or a failing test, and coverage (90% of lines and
+branches) is part of the landing checks.
 
 ## Building
 
@@ -104,7 +114,7 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make final views` | the partitions' clock trees, routing, GDS and views for the top |
 | `make early` | the early sign-off of every level on its placed DEF |
 | `make check-floorplan` | the floorplan and scan targets of every placed level |
-| `make verify` | scan shift through every chain and the four-state runs |
+| `make verify` | scan shift through every chain, the four-state runs and the control reset tests |
 | `make b0`, `make b0-check` | the B0 ECO on every level's routed A0 layout, and its change budget |
 | `make signoff` | every level to GDS, each level's whole sign-off, the B0 ECO and its sign-off, the macro power check, flat timing and the `scan_en` report of both revisions, the project's own checks and both hand-offs |
 | `make scan-enable`, `make macro-power` | `scan_en`'s worst paths and tree transition in each level's shift mode (`REVISION=B0` for B0), and each macro's power from the partitions' runs against 2.0 mW |
@@ -112,6 +122,7 @@ command, which is the project's sign-off. Everything under `build/` is made from
 | `make TARGET GRADE=1200` | any target above for the 1.2 GHz grade, in `build/g1200/` (`make signoff GRADE=1200` has no B0 steps and adds `make hold-cells` and `make boundary-budgets`) |
 | `make TARGET VARIANT=wide` | any target above for the wide-macro derivative, in `build/wide/` (`make signoff VARIANT=wide` has no B0 steps and adds the grade's checks and `make wide-hazards`) |
 | `make wide-hazards`, `make wide-hazards-cases` | the derivative's directed tests of its schedule writes (resets at every beat, both halves of a word, the forbidden `load_mode` sequence), and the broken stores that they must fail |
+| `make control-reset`, `make control-reset-cases` | the AXI slave's directed tests at a control reset on the top's RTL (a write and a read as the pin falls, schedule writes cut at each beat, valids withdrawn), and the open slave that they must fail |
 | `make congestion-maps`, `make ir-placed` | each partition's congestion map after global route, and its IR drop at placement, to compare floorplans |
 | `make hold-cells`, `make boundary-budgets` | each level's hold buffers against 10% of its logic area, and the top's share of the period at every partition pin group against the partition's budget |
 | `make ci` | the landing checks of both grades and the derivative; this is the test command that CI runs |
