@@ -27,6 +27,8 @@
     "top": "xbar_tb",
     "files": [
       "rtl/sync_cell.sv",
+      "rtl/reset_sync.sv",
+      "tests/models/asap7_dffasrhqn_model.v",
       "rtl/wide/xbar_global.sv",
       "rtl/step_sequencer.sv",
       "rtl/axi_lite_regs.sv",
