@@ -97,8 +97,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins are the M7 straps that run over
 the whole block, and the chip's M8 grid connects to them along their length. The static IR drop inside the
 block, with a source on every M7 strap, is the top's drop and a partition's together, at most 2% of the supply
-by the specification's 1% a level. It is 0.61% + 0.93% = 1.54% in release 1.0, 0.73% + 0.60% = 1.33% in the
-1.2 GHz grade and 0.55% + 0.63% = 1.18% in the derivative. The drop of the chip's own grid adds to it. The block routes on M1 to M7, so the chip routes over it on M8 and above only.
+by the specification's 1% a level. It is 0.61% + 0.93% = 1.54% in release 1.0, 0.82% + 0.60% = 1.42% in the
+1.2 GHz grade and 0.56% + 0.63% = 1.19% in the derivative. The drop of the chip's own grid adds to it. The block routes on M1 to M7, so the chip routes over it on M8 and above only.
 
 Revisions
 =========
@@ -177,7 +177,7 @@ block and the timing the chip must give it.
        ``drivers.sdc`` from the folder above them
    * - Static IR drop inside the block, the top's and a partition's together
      - 1.54%, at most 2%, with a source on every M7 strap
-     - 1.33%, at the grade's power
+     - 1.42%, at the grade's power
 
 The two grades are two separate layouts: a chip takes the GDS, abstract, models and netlist of the grade that
 it builds, never a mix. The insertion delay of the 1.2 GHz grade's models differs from release 1.0's, so the
@@ -219,7 +219,7 @@ loader software serve it unchanged. ``CONFIG`` still reads six macros per partit
      - the same ports and chains, with other lengths: a quadrant's chains hold 2,177 flops and the global's
        2,337, so test patterns must be generated again from the derivative's netlist
    * - Power
-     - 181.0 mW on the workload (TT)
+     - 181.1 mW on the workload (TT)
      - lower, as the README's table of targets gives it; an estimate, since the macro's model charges the same
        energy per access at either width
 

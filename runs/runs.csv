@@ -62,3 +62,16 @@ xbar_top,"release 1.0, make signoff, clean checkout (e32c7e4)",sign-off (PASS),+
 xbar_quadrant,"release 1.0, make signoff, clean checkout (e32c7e4), B0",sign-off (PASS),+146.4,0,+7.3 at 10 ps,0,0,11486,release_1_1.rst
 xbar_global,"release 1.0, make signoff, clean checkout (e32c7e4), B0",sign-off (PASS),+124.9,0,+6.3 at 10 ps,0,0,12020,release_1_1.rst
 xbar_top,"release 1.0, make signoff, clean checkout (e32c7e4), B0",sign-off (PASS),+60.7,0,+7.5 at 10 ps,0,0,1896,release_1_1.rst
+xbar_quadrant,"release 1.3, make signoff, clean checkout (2605333)",sign-off (PASS),+156.0,0,+9.5,not read,0,11486,release_1_3.rst
+xbar_global,"release 1.3, make signoff, clean checkout (2605333)",sign-off (PASS),+124.9,0,+8.2,not read,0,12020,release_1_3.rst
+xbar_top,"release 1.3, make signoff, clean checkout (2605333)",sign-off (PASS),+55.8,0,+10.3,not read,0,1919,release_1_3.rst
+xbar_quadrant,"release 1.3, make signoff, clean checkout (2605333), B0",sign-off (PASS),+146.4,0,+7.3 at 10 ps,not read,0,11486,release_1_3.rst
+xbar_global,"release 1.3, make signoff, clean checkout (2605333), B0",sign-off (PASS),+124.9,0,+6.3 at 10 ps,not read,0,12020,release_1_3.rst
+xbar_top,"release 1.3, make signoff, clean checkout (2605333), B0",sign-off (PASS),+55.8,0,+6.3 at 10 ps,not read,0,1919,release_1_3.rst
+xbar_quadrant,"release 1.3, 1.2 GHz grade, make signoff GRADE=1200, clean checkout (2605333)",sign-off (PASS),+46.0,0,+7.3 at 10 ps,not read,0,11516,release_1_3.rst
+xbar_global,"release 1.3, 1.2 GHz grade, make signoff GRADE=1200, clean checkout (2605333)",sign-off (PASS),+29.2,0,+6.3 at 10 ps,not read,0,12279,release_1_3.rst
+xbar_top,"release 1.3, 1.2 GHz grade, make signoff GRADE=1200, clean checkout (2605333)",sign-off (PASS),+46.8,0,+3.8 at 10 ps,not read,0,1890,release_1_3.rst
+xbar_quadrant,"release 1.3, derivative, make signoff VARIANT=wide, clean checkout (2605333)",sign-off (PASS),+131.5,0,+7.1 at 10 ps,not read,0,11670,release_1_3.rst
+xbar_global,"release 1.3, derivative, make signoff VARIANT=wide, clean checkout (2605333)",sign-off (PASS),+63.8,0,+8.4 at 10 ps,not read,0,12156,release_1_3.rst
+xbar_top,"release 1.3, derivative, make signoff VARIANT=wide, clean checkout (2605333)",sign-off (PASS),+97.1,0,+9.3 at 10 ps,not read,0,1942,release_1_3.rst
+xbar_quadrant,"release 1.3, first start (a8f407a)",sign-off of the partitions (ERROR bench build),not run,not run,not run,not run,not run,not run,release_1_3.rst

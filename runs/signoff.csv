@@ -122,64 +122,64 @@ xbar_quadrant_wide,wire_length_um,218234
 xbar_top,bench_steps_per_cycle,1
 xbar_top,bench_workload_end_ns,24259
 xbar_top,bench_workload_start_ns,20259
-xbar_top,cell_area_um2,1896.03
+xbar_top,cell_area_um2,1918.63
 xbar_top,core_area_um2,134582
 xbar_top,die_area_um2,135378
-xbar_top,excepted_endpoints,12
-xbar_top,exceptions,8
-xbar_top,hold_slack_ns,0.011452
+xbar_top,excepted_endpoints,24
+xbar_top,exceptions,7
+xbar_top,hold_slack_ns,0.010314
 xbar_top,max_delays_ns,3
 xbar_top,period_ns,1
-xbar_top,power_mw,181.01
-xbar_top,setup_slack_ns,0.060736
-xbar_top,synth_cells,3933
-xbar_top,timed_endpoints,15562
-xbar_top,wire_length_um,249123
+xbar_top,power_mw,181.051
+xbar_top,setup_slack_ns,0.055847
+xbar_top,synth_cells,3922
+xbar_top,timed_endpoints,15571
+xbar_top,wire_length_um,246960
 xbar_top_1200,bench_steps_per_cycle,1
 xbar_top_1200,bench_workload_end_ns,24259
 xbar_top_1200,bench_workload_start_ns,20259
-xbar_top_1200,cell_area_um2,1916.47
+xbar_top_1200,cell_area_um2,1889.92
 xbar_top_1200,core_area_um2,134582
 xbar_top_1200,die_area_um2,135378
-xbar_top_1200,excepted_endpoints,12
+xbar_top_1200,excepted_endpoints,24
 xbar_top_1200,exceptions,8
-xbar_top_1200,hold_slack_ns,0.008461
+xbar_top_1200,hold_slack_ns,0.003805
 xbar_top_1200,max_delays_ns,2.499
 xbar_top_1200,period_ns,0.833
-xbar_top_1200,power_mw,215.649
-xbar_top_1200,setup_slack_ns,0.023488
-xbar_top_1200,synth_cells,3925
-xbar_top_1200,timed_endpoints,15562
-xbar_top_1200,wire_length_um,255744
+xbar_top_1200,power_mw,215.443
+xbar_top_1200,setup_slack_ns,0.046823
+xbar_top_1200,synth_cells,3904
+xbar_top_1200,timed_endpoints,15571
+xbar_top_1200,wire_length_um,251162
 xbar_top_b0,bench_steps_per_cycle,1
 xbar_top_b0,bench_workload_end_ns,24259
 xbar_top_b0,bench_workload_start_ns,20259
-xbar_top_b0,cell_area_um2,1896.03
+xbar_top_b0,cell_area_um2,1918.63
 xbar_top_b0,core_area_um2,134582
 xbar_top_b0,die_area_um2,135378
-xbar_top_b0,excepted_endpoints,12
-xbar_top_b0,exceptions,8
-xbar_top_b0,hold_slack_ns,0.007452
+xbar_top_b0,excepted_endpoints,24
+xbar_top_b0,exceptions,7
+xbar_top_b0,hold_slack_ns,0.006314
 xbar_top_b0,max_delays_ns,3
 xbar_top_b0,period_ns,1
-xbar_top_b0,power_mw,181.009
-xbar_top_b0,setup_slack_ns,0.060736
-xbar_top_b0,synth_cells,3933
-xbar_top_b0,timed_endpoints,15562
-xbar_top_b0,wire_length_um,249123
+xbar_top_b0,power_mw,181.051
+xbar_top_b0,setup_slack_ns,0.055847
+xbar_top_b0,synth_cells,3922
+xbar_top_b0,timed_endpoints,15571
+xbar_top_b0,wire_length_um,246960
 xbar_top_wide,bench_steps_per_cycle,1
 xbar_top_wide,bench_workload_end_ns,24259
 xbar_top_wide,bench_workload_start_ns,20259
-xbar_top_wide,cell_area_um2,1921.26
+xbar_top_wide,cell_area_um2,1941.84
 xbar_top_wide,core_area_um2,134582
 xbar_top_wide,die_area_um2,135378
-xbar_top_wide,excepted_endpoints,12
-xbar_top_wide,exceptions,8
-xbar_top_wide,hold_slack_ns,0.009604
+xbar_top_wide,excepted_endpoints,24
+xbar_top_wide,exceptions,7
+xbar_top_wide,hold_slack_ns,0.009268
 xbar_top_wide,max_delays_ns,3
 xbar_top_wide,period_ns,1
-xbar_top_wide,power_mw,141.901
-xbar_top_wide,setup_slack_ns,0.0976
-xbar_top_wide,synth_cells,3933
-xbar_top_wide,timed_endpoints,15562
-xbar_top_wide,wire_length_um,252279
+xbar_top_wide,power_mw,141.93
+xbar_top_wide,setup_slack_ns,0.097123
+xbar_top_wide,synth_cells,3922
+xbar_top_wide,timed_endpoints,15571
+xbar_top_wide,wire_length_um,251025
