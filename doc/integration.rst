@@ -94,11 +94,12 @@ The step control ports, the resets and the scan ports have the budgets given in 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins are the M7 straps that run over
-the whole block, and the chip's M8 grid connects to them along their length. The static IR drop inside the
-block, with a source on every M7 strap, is the top's drop and a partition's together, at most 2% of the supply
-by the specification's 1% a level. It is 0.61% + 0.93% = 1.54% in release 1.0, 0.82% + 0.60% = 1.42% in the
-1.2 GHz grade and 0.56% + 0.63% = 1.19% in the derivative. The drop of the chip's own grid adds to it. The block routes on M1 to M7, so the chip routes over it on M8 and above only.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its supply pins are the M7 straps that run over the
+whole block, and the chip's M8 grid connects to them along their length. The static IR drop inside the block, with
+a source on every M7 strap, is the top's drop and a partition's together, at most 2% of the supply by the
+specification's 1% a level. It is 0.61% + 0.93% = 1.54% in release 1.0, 0.82% + 0.60% = 1.42% in the 1.2 GHz grade
+and 0.56% + 0.63% = 1.19% in the derivative. The drop of the chip's own grid adds to it. The block routes on M1 to
+M7, so the chip routes over it on M8 and above only.
 
 Revisions
 =========

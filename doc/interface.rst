@@ -236,10 +236,9 @@ Top ports
      - 300
      - chain outputs, bit 57 on ``clk_ctrl``
 
-The AXI4-Lite budgets are of the 2000 ps ``clk_ctrl`` period. ``load_mode`` is timed like the other step control inputs
-in the run and shift modes, and held high by case analysis in the load mode (the 1.2 GHz grade's run mode still
-holds it low). The scan budgets hold
-in every mode. ``scan_en`` is held low in the run and load modes and is timed with its budget in the shift
+The AXI4-Lite budgets are of the 2000 ps ``clk_ctrl`` period. ``load_mode`` is timed like the other step
+control inputs in the run and shift modes, and held high by case analysis in the load mode (the 1.2 GHz grade's
+run mode still holds it low). The scan budgets hold in every mode. ``scan_en`` is held low in the run and load modes and is timed with its budget in the shift
 mode, at the 10 ns shift clock. Scan bits 10q+9..10q belong to ``u_quadrant0`` to ``u_quadrant3`` (q = 0 to 3), bits 49..40 to
 ``u_global``, and bits 57..50 to the top's own chains (50 to 56 on ``clk_step``, 57 on ``clk_ctrl``).
 
@@ -588,9 +587,9 @@ A write to ``LOAD_DATA3`` updates that register as any RW write does, and then, 
 the word {``LOAD_DATA3``, ``LOAD_DATA2``, ``LOAD_DATA1``, ``LOAD_DATA0``} into the macro that ``LOAD_TARGET``
 names, at its step, as soon as the exchange is halted. The write responds SLVERR at once, and no macro is
 written, if ``load_mode`` is 0, if the partition is above 4 or the macro above 5, or if the step reset is
-asserted. Otherwise the write is pending until the word is in the macro and then responds OKAY. A step reset that
-asserts while it is pending ends it with SLVERR during the reset. While a schedule write is pending, STATUS bit 3 is 1, no
-other write is accepted, and reads proceed.
+asserted. Otherwise the write is pending until the word is in the macro and then responds OKAY. A step reset
+that asserts while it is pending ends it with SLVERR during the reset. While a schedule write is pending, STATUS
+bit 3 is 1, no other write is accepted, and reads proceed.
 
 In the wide-macro derivative logical macros 2p and 2p+1 are the low and high halves of physical macro p, and a
 schedule write reads the physical word and writes it back whole. Only the word of the named logical macro
@@ -628,8 +627,8 @@ Requests that meet
      - The register returns to 255 and a write not yet adopted is dropped. A running exchange keeps its period
        end in use, and a read after the reset returns it. As soon as the exchange is halted and the control reset
        has ended, the register's value (255 unless rewritten) is in use. Until then the value in use is kept,
-       also while halted. Software that wants to keep the period
-       therefore writes it again after a control reset.
+       also while halted. Software that wants to keep the period therefore writes it again after a control
+       reset.
    * - ``step_restart`` while running (``step_run`` high in any of the last six cycles)
      - Ignored. This includes ``step_run`` and ``step_restart`` high in the same cycle.
    * - ``step_restart`` and a ``STEP_LAST`` adoption in the same cycle while halted
@@ -653,9 +652,9 @@ Requests that meet
    * - Schedule write accepted while the step reset is asserted
      - SLVERR at once. No macro is written.
    * - Step reset asserted while a schedule write is pending
-     - SLVERR, given during the step reset. The addressed word holds either its old or its new contents. In the wide-macro derivative this is
-       the word of the written logical macro, and the other half of the physical word always holds its old
-       contents, never zeros or bits of the written half.
+     - SLVERR, given during the step reset. The addressed word holds either its old or its new contents. In the
+       wide-macro derivative this is the word of the written logical macro, and the other half of the physical
+       word always holds its old contents, never zeros or bits of the written half.
    * - Control reset asserted while a schedule write is pending
      - No response (the transfer is lost with the reset). If all four beats had reached the partition, the word is
        written, otherwise nothing is written, so the word holds either its old or its new contents. In the

@@ -325,13 +325,13 @@ Modes
        macros never written while ``scan_en`` is high
 
 ``load_mode`` is a static input from the configuration controller of the chip. It is meant to change only while
-the exchange is halted and no schedule write is pending, but a rise while the exchange runs has an outcome to
-the cycle, so the top's run mode leaves ``load_mode`` free and times it at ``clk_step`` with its budget. The
-1.2 GHz grade's run mode still holds it low. The same three names are the constraint modes of every level. The
-load mode sets ``load_mode`` high, and the run and load modes set ``scan_en`` low, by case analysis. The shift
-mode leaves ``scan_en`` free with its port budget, so that its buffer tree into every scan flop, clock gate test enable and
-macro write gate is timed at the shift clock, from shift to capture and back, and its transition is judged.
-The partitions have no ``load_mode`` port, so their run and load modes carry the same constraints.
+the exchange is halted and no schedule write is pending, but a rise while the exchange runs has an outcome to the
+cycle, so the top's run mode leaves ``load_mode`` free and times it at ``clk_step`` with its budget. The 1.2 GHz
+grade's run mode still holds it low. The same three names are the constraint modes of every level. The load mode
+sets ``load_mode`` high, and the run and load modes set ``scan_en`` low, by case analysis. The shift mode leaves
+``scan_en`` free with its port budget, so that its buffer tree into every scan flop, clock gate test enable and
+macro write gate is timed at the shift clock, from shift to capture and back, and its transition is judged. The
+partitions have no ``load_mode`` port, so their run and load modes carry the same constraints.
 
 The layout times the run mode and the shift mode together in every stage, with the same repair targets, as
 sign-off times them one at a time: the run mode by the layout constraints (at the top ``load_mode`` free, so
@@ -379,14 +379,14 @@ Resets
 ======
 
 Each clock has its own asynchronous, active-low reset pin (``rst_step_n``, ``rst_ctrl_n``), synchronized in the
-top by a two-flop ``sync_cell`` in its own domain, for assertion and release alike. After that every
-flip-flop is reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The AXI4-Lite
-handshakes must close as soon as ``rst_ctrl_n`` falls, so they also take a second copy of the control reset,
-``reset_sync``: two of the kit's flops with asynchronous set and reset, asserted by the pin and released on the
-same ``clk_ctrl`` edge as the ``sync_cell`` output. Its flops, like the synchronizers', are off the scan chains. The synchronized step
-reset passes one more stage in the top to the partitions' ``rst_step_n`` ports and is registered once more in
-each partition (``rst_q``). Every step-domain clock gate is also open while its local reset is asserted, so the
-reset reaches the gated registers. The macros then read word 0 with ``ce_in`` high and ``we_in`` low.
+top by a two-flop ``sync_cell`` in its own domain, for assertion and release alike. After that every flip-flop is
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The AXI4-Lite handshakes must close as
+soon as ``rst_ctrl_n`` falls, so they also take a second copy of the control reset, ``reset_sync``: two of the
+kit's flops with asynchronous set and reset, asserted by the pin and released on the same ``clk_ctrl`` edge as the
+``sync_cell`` output. Its flops, like the synchronizers', are off the scan chains. The synchronized step reset
+passes one more stage in the top to the partitions' ``rst_step_n`` ports and is registered once more in each
+partition (``rst_q``). Every step-domain clock gate is also open while its local reset is asserted, so the reset
+reaches the gated registers. The macros then read word 0 with ``ce_in`` high and ``we_in`` low.
 
 A step reset alone clears the datapath (``IN``, ``OUT`` and ``RETIME`` go to 0, so the destination ports drive
 0), the sequencer (counter 0, halted, and ``step_last_used`` 255 until the reset ends, when it takes the
