@@ -21,7 +21,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Release 1.3 repairs the control reset at the AXI4-Lite ports in every build: release 1.0 (A0 and B0), the
 1.2 GHz grade and the wide-macro derivative. The slave now holds its readies and response valids low and
 takes no transfer from the moment `rst_ctrl_n` falls, through a second, asynchronously asserted copy of the
-control reset (`rtl/reset_sync.sv`), where before it went on working for two `clk_ctrl` edges. The top's run
+control reset (`rtl/reset_sync.sv`). The top's run
 mode now also times `load_mode` at `clk_step` with its budget in release 1.0 and the derivative. Only the
 top changes: its RTL, its run mode and its layout, which every build lays out again. The partitions'
 layouts and views are those of the earlier releases. The repair is covered by the directed tests of
