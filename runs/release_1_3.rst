@@ -32,7 +32,7 @@ Fix
 reset, asserted by the pin and released on the same ``clk_ctrl`` edge as the ``sync_cell`` output. It gates
 the three readies, the two response valids and the slave's own acceptance. The registers keep their
 synchronous reset, so the release (readies from cycle r+3) is unchanged. Its two flops stay off the scan
-chains with the other synchronizers. Sign-off's crossings check accepts the structure under the existing
+chains with the other synchronizers. Sign-off's crossings check accepts the structure under the
 ``rst_ctrl_n`` reset entry, and the recovery checks at the two flops are held by the ``rst_ctrl_n`` bound
 (+1951.5 ps at SS).
 
@@ -174,9 +174,9 @@ the sequencer's ``run_q`` at +55.8 ps, which the flow had at +52.9 ps, and in th
 ``write_response`` at +169.1 ps, behind the trace and tile inputs at +97.1 ps.
 
 The tops' hold buffers rose by about one point of logic area in every build. In A0 they went from 2,155 to
-2,515, and the mean ``clk_step`` arrival at the top's registers from 480 to 511 ps at SS (296 to 314 ps at
-FF); the earlier top, built again from f828bac, equals release 1.1's DEF byte for byte, so the change
-comes from the new layout alone. The repair itself adds two flops and a few gates. The derivative's top
+2,515, and the mean ``clk_step`` arrival at the top's registers in the flow's final report from 480 to 511 ps
+at SS (296 to 314 ps at FF). The earlier top, built again from f828bac, equals release 1.1's DEF byte for
+byte, so the difference is not the machine's: it comes with the layout of the new netlist. The repair itself adds two flops and a few gates. The derivative's top
 stands at 9.99% against the limit of 10%, with no margin left, and the grade's top hold slack at FF is
 +3.8 ps (+2.5 ps flat); both pass and are listed in the README as open. No layout setting was changed for
 them.
