@@ -173,21 +173,21 @@ In release 1.0 and the derivative the run mode's worst path is now the newly tim
 the sequencer's ``run_q`` at +55.8 ps, which the flow had at +52.9 ps, and in the derivative to the slave's
 ``write_response`` at +169.1 ps, behind the trace and tile inputs at +97.1 ps.
 
-The tops' hold buffers rose by about one point of logic area in every build. In A0 they went from 2,155 to
-2,515, and the mean ``clk_step`` arrival at the top's registers in the flow's final report from 480 to 511 ps
-at SS (296 to 314 ps at FF). The earlier top, built again from f828bac, equals release 1.1's DEF byte for
-byte, so the difference is not the machine's: it comes with the layout of the new netlist. The repair itself adds two flops and a few gates. Counted by
-what each chain of hold buffers ends on, A0's growth is on two groups of outputs: ahead of the ``trace_out``
-port buffers 735 against 110, and ahead of the ``cluster_dst`` port buffers 294 against 95, while the
-quadrants' ``cluster_src`` pins took 389 against 634. The outputs' hold is judged against the mean arrival at
-the port registers with 5% OCV on both clock paths, so a tree 18 ps deeper at FF costs every output path
-about 2 ps more, and paths that were at the edge each take a buffer. The derivative's top
-stands at 9.99% against the limit of 10%, with no margin left, and the grade's top hold slack at FF is
-+3.8 ps (+2.5 ps flat); both pass and are listed in the README as open. No layout setting was changed for
-them.
+The tops' hold buffers rose by about one point of logic area in every build. In A0 they went from 2,155 to 2,515,
+and the mean ``clk_step`` arrival at the top's registers in the flow's final report from 480 to 511 ps at SS (296
+to 314 ps at FF). The earlier top, built again from f828bac, equals release 1.1's DEF byte for byte, so the
+difference is not the machine's: it comes with the layout of the new netlist. The repair itself adds two flops
+and a few gates. Counted by what each chain of hold buffers ends on, A0's growth is on two groups of outputs:
+ahead of the ``trace_out`` port buffers 735 against 110, and ahead of the ``cluster_dst`` port buffers 294
+against 95, while the quadrants' ``cluster_src`` pins took 389 against 634. The likely cause, reasoned and not
+tried in a layout run: the outputs' hold is judged against the mean arrival at the port registers with 5% OCV on
+both clock paths, so a tree 18 ps deeper at FF costs every output path about 2 ps more, and paths that were at
+the edge each take a buffer. The derivative's top stands at 9.99% against the limit of 10%, with no margin left,
+and the grade's top hold slack at FF is +3.8 ps (+2.5 ps flat); both pass and are listed in the README as open.
+No layout setting was changed for them.
 
 Not run
 -------
 
 No gate-level simulation with delays was run. The top's DRC runs on the windows that sign-off draws, as in
-the earlier releases. CI ran on the landing commit (README).
+the earlier releases. CI passed at b0a657e, the README's last change: 23 passed, 0 failed in 287 s.
