@@ -187,8 +187,9 @@ command, which is the project's sign-off. Everything under `build/` is made from
 Nothing of the specification is unmet, and `tb/pending` is empty. What remains open or rests on an
 estimate:
 
-- The rebuilt tops carry about one point more hold buffers than before (runs/release_1_3.rst): the
-  derivative's top 9.99% of its logic area against the limit of 10%, the grade's 9.55% and release 1.0's 9.4%.
+- The rebuilt tops carry about one point more hold buffers than before, most of the added ones ahead of the
+  `trace_out` and `cluster_dst` output buffers (runs/release_1_3.rst): the derivative's top 9.99% of its logic
+  area against the limit of 10%, the grade's 9.55% and release 1.0's 9.4%.
   The grade's top has +3.8 ps of hold at FF in sign-off and +2.5 ps in flat timing, at 10 ps of uncertainty.
   Both pass, with little margin, and no layout setting was changed for them.
 
